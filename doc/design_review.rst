@@ -1,0 +1,216 @@
+Design review
+=============
+
+The architecture of Turda-DSC was checked before design work by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+hazards of the design itself. Each row below is a case that failed, with its
+severity, the change that was made, and the test or run that covers it.
+Rows R1 to R15 come from the first review and rows S1 to S5 from a second
+review of the same architecture. Every case held, and the fixes are part of
+the interface specification and the microarchitecture.
+
+A case is serious when the block would break a requirement or return wrong
+results in normal use, and minor when the fault needs an unusual sequence or
+costs only margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The clock gates of the equalizer, LMS and correlator opened only with
+       the run, which the word reset holds low. Their flops saw no edge in
+       reset, so the first run started from unknown coefficients and a
+       coefficient write while stopped was lost.
+     - serious
+     - Every gate enable includes the domain reset, and the LMS gate also
+       opens for a coefficient write.
+     - bench: run start after reset, coefficients checked in the first cycle;
+       four-state simulation after reset with the gates closed
+   * - R2
+     - A word reset of one cycle during an AHB write ended the write with
+       ERROR, yet the word side still saw the request after the reset and
+       performed it. Its late acknowledge then completed the next access
+       with stale data.
+     - serious
+     - Four-phase request and acknowledge. The word side takes a request only
+       after seeing it low since its reset ended, the fabric side waits for
+       the acknowledge to fall, and a sticky flag ends the access in flight
+       with ERROR.
+     - bench: word reset pulses of 1, 2 and 5 cycles at each phase of an
+       access, and an access in the first cycle after the reset
+   * - R3
+     - A record read through a 64-bit register took four round trips of about
+       30 ns, so a wedge-end update of under 16 ns could fall between
+       quarters. A read of word 5 of one wedge after word 0 of another
+       returned the other wedge's data with OKAY.
+     - serious
+     - One request reads all four quarters under one grant into a 256-bit
+       holding register, which is tagged with group and wedge and refilled
+       on a mismatch.
+     - bench: record reads started from 4 cycles before to 16 cycles after the
+       wedge's update; reads out of order across wedges and groups; an INCR4
+       burst from word 4
+   * - R4
+     - Writes to ADC_CTRL.EN and ADC_CFG ended with ERROR while the macro was
+       enabled, so only the fabric reset could disable it. The rule that the
+       configuration stays static while the macro is disabled was also read
+       the wrong way round.
+     - serious
+     - EN and ADC_CFG can be written at any time. The configuration reaches
+       the macro only while it is enabled, and the pins are held at zero
+       while it is disabled and in test mode.
+     - bench: macro disabled in mid-traffic, pins checked while disabled,
+       then enabled and scanning again
+   * - R5
+     - The servo and event budgets counted from the word clock inside the
+       block, which the SoC never sees, so it could not meet them.
+     - serious
+     - The word clock is forwarded from leaves of its tree to the ports
+       ``servo_clk`` and ``evt_clk``, and those budgets count from them.
+     - sign-off timing in the functional mode, port budgets against the
+       forwarded clocks
+   * - R6
+     - The test mux is an AO22 of about 50 ps, since ASAP7 has no MUX2. With
+       RVT buffers the word clock reached the far SRAM after about 390 ps at
+       the slow corner, over the 350 ps limit.
+     - serious
+     - The word-clock tree is built from SLVT cells, with a budget of 290 ps
+       (mux 40, trunk 60, branches 70, below the taps 120).
+     - insertion-delay and skew script on the first tree and on every routed
+       layout
+   * - R7
+     - An M7 routing blockage over the ADC also keeps the grid generator from
+       placing its own vias there, which cuts the macro's M6 supply pins off
+       from M8 and M9.
+     - serious
+     - The M7 blockage is added for signal routing after the grid is built,
+       and the grid's vias over the macro stay.
+     - sign-off grid and macro checks; drop check at the ADC supply pins (1%)
+   * - R8
+     - The falling-edge SRAM bus ran about 270 um from registers at the right
+       end of the band to the far defect-map memory: 382 ps against about
+       395 ps at the slow corner, before skew.
+     - serious
+     - A rising-edge stage in the SRAM port feeds falling-edge launch
+       registers in the middle channel of each row, so no half-cycle path is
+       longer than about 90 um.
+     - placed timing at the slow corner, then sign-off setup and hold at the
+       SRAM pins
+   * - R9
+     - Gated and free sinks shared a tap, and the tree builder does not
+       balance an extra gate stage (84 ps of skew with 72 gates in ASAP7).
+     - serious
+     - Coarse gates sit at the branch taps. The free sinks of a region hang
+       from a gate of the same size with its enable tied high, and each SRAM
+       has its own gate.
+     - skew script (80 ps) on every tree
+   * - R10
+     - The update's delay line was fixed at 8 samples. An added fan-out stage
+       would pair each error with a sample two taps away while the delay
+       check still passed.
+     - minor
+     - The delay line, the target delay and the adaptation delay follow from
+       one stage count, in the RTL and in the model.
+     - model runs at adaptation delays 6, 7 and 8; bench comparison of the
+       coefficient trajectory
+   * - R11
+     - When the clock stopped during a wedge-end update, the falling-edge
+       launch registers kept the chip and write enables at 1, and the first
+       edge after re-enable wrote while the domain was still in reset.
+     - minor
+     - The asynchronous word reset forces the chip enables low. A record cut
+       by a reset may be partly updated, as the specification states.
+     - bench: word reset and macro disable during a wedge-end update, then
+       the neighbouring records read back
+   * - R12
+     - ADC_CTRL.EN and ADC_CFG are scan flops, so shifting toggled the macro
+       enable and the word reset synchronizer at 100 MHz.
+     - minor
+     - Test mode forces the enable pin low and takes the enable out of the
+       word reset.
+     - scan shift simulation through every chain; sign-off crossings and
+       timing in the shift mode
+   * - R13
+     - The drop count crossed to the fabric without being held, so a read
+       while it stepped from 0x0FF to 0x100 could return 0x1FF or 0x000.
+     - minor
+     - The count is copied into the read register of the word access when
+       its request is served.
+     - bench: event stream stalled and the count read repeatedly
+   * - R14
+     - Sign-off adds the 1.5 mW allowed per SRAM to the clock energy of the
+       memory view (2.69 pJ a cycle), which gave about 4.3 mW a memory with
+       free-running clocks.
+     - minor
+     - Each SRAM clock is gated by its chip enable, which brings the analysis
+       to about 1.6 mW a memory.
+     - sign-off power and drop; the README gives the figure per memory
+   * - R15
+     - The 53% utilization was defined with the tree and repair buffers,
+       which do not exist when the outline is frozen.
+     - minor
+     - Utilization is measured at global placement (cells, taps and macros
+       over the core) and held to 53 +/- 1%, with the final figure reported
+       beside it.
+     - floorplan check in CI
+   * - S1
+     - When EN was cleared, the same value forced the configuration pins to
+       zero, so they could change with the enable pin or after it. Nothing
+       ordered the two, since neither has a timing arc, and the same race
+       occurred on enable and on the fabric reset.
+     - serious
+     - Fabric flops that the fabric reset does not clear drive the pins. The
+       enable rises one cycle before the configuration leaves zero and falls
+       one cycle after it returns to zero.
+     - bench: macro enable and disable by register writes and by the fabric
+       reset, with the macro model flagging any configuration change while
+       the enable is low or in the same instant as the enable
+   * - S2
+     - After a refill of the holding register was cut by a word reset, the
+       old tag still matched, so a read of another word of the previous
+       record returned data of the interrupted one with OKAY. The drop count
+       shared the same register.
+     - serious
+     - The tag is made invalid when a refill starts and at every word reset,
+       and set only when a refill completes. The drop count and coefficient
+       reads use a register of their own.
+     - bench: record read cut by a word reset, then a read of another word of
+       the earlier record
+   * - S3
+     - A word reset during a run left CTRL.RUN at 1 in the fabric. The word
+       side could then restart the scan unasked with reset coefficients and
+       write false defects, or stay idle while every settings write ended
+       with ERROR.
+     - serious
+     - A word reset clears CTRL.RUN and CTRL.CLEAR in the fabric, and the word
+       side takes a run or clear only after seeing it low since its reset
+       ended.
+     - bench: word reset and macro disable in the middle of a run, with no
+       scanning until software starts a new run
+   * - S4
+     - ``ahb_hreadyout`` was high while the fabric logic was still held by
+       its reset synchronizer, so a write in the first cycle after
+       ``hresetn`` rose got OKAY and was lost.
+     - serious
+     - ``ahb_hreadyout`` stays low until the synchronized fabric reset ends,
+       and the interconnect must hold ``ahb_hready`` low with it.
+     - bench: fabric reset, then an access in the first cycle after
+       ``ahb_hreadyout`` rises
+   * - S5
+     - The delay line length was derived from the update stage, so each tap
+       was updated with a sample one cycle too old, which is not the LMS
+       gradient. A model built from the same stage count would agree with
+       the RTL.
+     - serious
+     - The line length follows from the fan-out stage (8 samples at the
+       planned depth). The model pairs each error directly with the samples
+       that produced it and delays only the coefficient update.
+     - bench comparison of the coefficient trajectory against that model, at
+       adaptation delays 6, 7 and 8
