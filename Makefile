@@ -1,0 +1,152 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+export FLOW_HOME
+
+DESIGN := turda_dsc
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 4
+
+include tools/flow.mk
+
+# design inputs
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+SDC_FUNC ?= constraints/func.sdc
+ADC_LEF ?= views/turda_adc.lef
+ADC_LIB_SLOW ?= views/turda_adc_ss.lib
+
+# results
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+EQUIV_DIR := $(BUILD)/equiv
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB := $(PNR_DIR)/2_floorplan.odb
+PDN_DB := $(PNR_DIR)/2_pdn.odb
+PLACE_DB := $(PNR_DIR)/3_place.odb
+PLACE_DEF := $(PNR_DIR)/3_place.def
+
+# the layout scripts take their inputs from these
+export DSC_NETLIST := $(abspath $(NETLIST))
+export DSC_SDC := $(abspath $(SDC_FUNC))
+export DSC_ADC_LEF := $(abspath $(ADC_LEF))
+export DSC_ADC_LIB := $(abspath $(ADC_LIB_SLOW))
+export DSC_PNR_DIR := $(abspath $(PNR_DIR))
+export DSC_THREADS := $(PNR_THREADS)
+
+.PHONY: tools synth floorplan place bench check_floorplan equiv early ci signoff FORCE
+
+tools:
+	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
+
+# a stamp holds the hashes of a stage's inputs and its command, and is rewritten only when
+# they change, so a stage runs again on a change of content and not on a newer file time
+define stamp
+@mkdir -p $(@D)
+@{ printf '%s\n' '$(strip $(2))'; $(3); sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# synthesis
+synth: $(NETLIST)
+
+SYNTH_INPUTS = design.json $(RTL) $(SDC_FUNC) $(ADC_LIB_SLOW) $(ADC_LEF) $(SRAM_LIB) $(SRAM_LEF) \
+  $(SIGNOFF_HOME)/sdc.tcl tools/synth.tcl
+
+$(STAMPS)/synth: FORCE
+	@test -n "$(RTL)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_RUN) threads $(SYNTH_THREADS),$(SYNTH_VERSION))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(SYNTH_DIR)
+	@rm -rf $(SYNTH_DIR)/stages
+	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_MACRO_LIBS="$(SRAM_LIB) $(ADC_LIB_SLOW)" SYNTH_MACRO_LEFS="$(SRAM_LEF) $(ADC_LEF)" \
+	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cell_counts.txt
+	@$(SYNTH_SUMMARY)
+
+# floorplan, power grid and placement
+floorplan: $(PDN_DB)
+
+FLOORPLAN_INPUTS = $(NETLIST) $(ADC_LEF) $(ADC_LIB_SLOW) $(SRAM_LEF) $(SRAM_LIB) \
+  flow/settings.tcl flow/floorplan.tcl
+
+$(STAMPS)/floorplan: FORCE $(NETLIST)
+	$(call stamp,$(FLOORPLAN_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(FLOORPLAN_DB): $(STAMPS)/floorplan
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/2_floorplan.log
+
+PDN_INPUTS = $(FLOORPLAN_DB) $(ADC_LIB_SLOW) $(SRAM_LIB) flow/settings.tcl flow/pdn.tcl
+
+$(STAMPS)/pdn: FORCE $(FLOORPLAN_DB)
+	$(call stamp,$(PDN_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(PDN_DB): $(STAMPS)/pdn
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/pdn.tcl 2>&1 | tee $(PNR_DIR)/logs/2_pdn.log
+
+place: $(PLACE_DB)
+
+PLACE_INPUTS = $(PDN_DB) $(SDC_FUNC) $(ADC_LEF) $(ADC_LIB_SLOW) $(SRAM_LEF) $(SRAM_LIB) \
+  flow/settings.tcl flow/place.tcl flow/picture.tcl
+
+$(STAMPS)/place: FORCE $(PDN_DB)
+	$(call stamp,$(PLACE_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(PLACE_DB): $(STAMPS)/place
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
+
+check_floorplan: $(PLACE_DB)
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
+
+# equivalence of the placed netlist with the RTL
+EQUIV_INPUTS = $(PLACE_DB) $(NETLIST) design.json $(RTL) $(SRAM_LIB) $(ADC_LIB_SLOW) \
+  $(EQUIV_FILES)
+
+$(STAMPS)/equiv: FORCE $(PLACE_DB)
+	$(call stamp,$(EQUIV_INPUTS),$(EQUIV_RUN),$(EQUIV_VERSION))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv
+	@rm -f $@
+	EQUIV_TOP=$(DESIGN) EQUIV_DB=$(PLACE_DB) EQUIV_DIR=$(EQUIV_DIR) EQUIV_RTL="$(RTL)" \
+	EQUIV_STAGES=$(SYNTH_DIR)/stages EQUIV_MACRO_LIBS="$(SRAM_LIB) $(ADC_LIB_SLOW)" \
+	EQUIV_THREADS=$(PNR_THREADS) $(EQUIV_RUN)
+	@touch $@
+
+equiv: $(EQUIV_DIR)/passed
+
+# sign-off checks
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
+
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+ci:
+	$(MAKE) tools
+	$(MAKE) bench
+	$(MAKE) place
+	$(MAKE) check_floorplan
+	$(MAKE) equiv
+	$(MAKE) early
+
+signoff: place
+	signoff run $(SIGNOFF_CONFIG)

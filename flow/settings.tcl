@@ -1,0 +1,122 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set project_root [file dirname $flow_dir]
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# design and inputs
+set design turda_dsc
+set platform_dir [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
+set netlist [setting_from_env DSC_NETLIST $project_root/build/synth/turda_dsc.v]
+set sdc_files [setting_from_env DSC_SDC $project_root/constraints/func.sdc]
+set adc_lef [setting_from_env DSC_ADC_LEF $project_root/views/turda_adc.lef]
+set adc_lib [setting_from_env DSC_ADC_LIB $project_root/views/turda_adc_ss.lib]
+set pnr_dir [file normalize [setting_from_env DSC_PNR_DIR $project_root/build/pnr]]
+set threads [setting_from_env DSC_THREADS 4]
+
+# kit
+set vt_flavors {R L SL}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_master fakeram_256x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set adc_master turda_adc
+
+# slow corner, the one that placement times against
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt $vt_flavors {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+}
+lappend slow_libs $lib_dir/$sram_master.lib $adc_lib
+
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# rows and tracks
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
+
+# signals stay on M1 to M7, M8 and M9 carry only the supplies
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# outline
+set utilization_target 0.53
+set utilization_tolerance 0.01
+set aspect_ratio 1.5
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan flops, plain master pattern to scan master
+set scan_swaps {
+  {DFFHQNx1_ASAP7_75t_(R|L|SL)} SDFHx1_ASAP7_75t_
+  {DFFHQNx2_ASAP7_75t_(R|L|SL)} SDFHx2_ASAP7_75t_
+  {DFFHQNx3_ASAP7_75t_(R|L|SL)} SDFHx3_ASAP7_75t_
+  {DFFLQNx1_ASAP7_75t_(R|L|SL)} SDFLx1_ASAP7_75t_
+  {DFFLQNx2_ASAP7_75t_(R|L|SL)} SDFLx2_ASAP7_75t_
+  {DFFLQNx3_ASAP7_75t_(R|L|SL)} SDFLx3_ASAP7_75t_
+}
+set scan_enable_port scan_en
+set scan_chain_count 8
+set scan_stitched 0
+
+# the two reset synchronizers are the only flops left out of the chains
+set unscanned_masters {DFFASRHQNx1_ASAP7_75t_*}
+
+# ADC macro at the lower-left corner
+set adc_origin {0 0}
+set adc_size {30.0 48.0}
+set adc_halo 6.0
+set capture_strip 3.0
+
+# SRAMs, statistics row under the defect-map row, pins facing a channel on their left
+set sram_groups {
+  statistics u_sram_stat
+  defect_map u_sram_dmap
+}
+set sram_columns 8
+set sram_channel 5.0
+set sram_row_gap 5.0
+set sram_row_halo 0.5
+set sram_orientation R0
+
+# macro origins on rows and on the M4 and M5 track grids, so that their pins sit on tracks
+set macro_grid_x 0.432
+set macro_grid_y 2.160
+
+# straps of the power grid
+set m5_strap_pitch 2.7
+set m6_strap_pitch 5.4
+set sram_strap_inset 1.5
+
+# pin plan: group, side, port patterns, share of the side's span
+set pin_groups {
+  servo  left   {servo_*}                 0.60
+  reset  left   {wresetn}                 0.05
+  ahb    top    {hclk hresetn ahb_*}      0.70
+  event  top    {evt_*}                   0.30
+  test   bottom {scan_* test_mode}        1.00
+}
+set pin_edge_margin 1.0
+set test_pin_span 40.0
+
+# placement
+set place_density 0.55
+set worst_path_count 10

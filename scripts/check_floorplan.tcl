@@ -1,0 +1,496 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
+
+set placed_def [setting_from_env DSC_CHECK_DEF $pnr_dir/3_place.def]
+set global_def [setting_from_env DSC_CHECK_GLOBAL_DEF $pnr_dir/3_1_global_place.def]
+
+set failures 0
+proc result {ok item detail} {
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    incr ::failures
+  }
+}
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc box_microns {box} {
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+
+proc on_grid {value grid} {
+  set steps [expr {$value / $grid}]
+  return [expr {abs($steps - round($steps)) < 1e-4}]
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 - 1e-6 && $bx0 < $ax1 - 1e-6 && $ay0 < $by1 - 1e-6 && $by0 < $ay1 - 1e-6}]
+}
+
+proc clean_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+foreach file [list $placed_def $global_def] {
+  if {![file readable $file]} {
+    puts "FAIL input: $file cannot be read"
+    exit 1
+  }
+}
+
+foreach lef [list $tech_lef {*}$cell_lefs $sram_lef $adc_lef] {
+  read_lef $lef
+}
+read_def $placed_def
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+
+# outline
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set ratio [expr {$die_width / $die_height}]
+result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] outline \
+  [format "%.3f x %.3f um, %.3f wide" $die_width $die_height $ratio]
+
+# utilization at global placement, from the components of that stage's DEF
+# Fill and decap cells are left out, as sign-off counts them.
+set core_area [expr {[microns [[$block getCoreArea] dx]] * [microns [[$block getCoreArea] dy]]}]
+set channel [open $global_def]
+set global_text [read $channel]
+close $channel
+set used_area 0.0
+set in_components 0
+foreach line [split $global_text \n] {
+  if {[regexp {^COMPONENTS } $line]} {
+    set in_components 1
+  } elseif {[regexp {^END COMPONENTS} $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL" || $master eq ""} {
+      result 0 utilization "unknown master $master_name in $global_def"
+      continue
+    }
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} {
+      continue
+    }
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set utilization [expr {$used_area / $core_area}]
+result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}] utilization \
+  [format "%.2f%% at global placement, target %.0f +/- %.0f%%" [expr {100 * $utilization}] \
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+
+# macros
+set adc_list {}
+set sram_list {}
+set cell_list {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $adc_master} {
+    lappend adc_list $inst
+  } elseif {$master_name eq $sram_master} {
+    lappend sram_list $inst
+  } elseif {![[$inst getMaster] isBlock]} {
+    lappend cell_list $inst
+  }
+}
+
+result [expr {[llength $adc_list] == 1}] adc_count "[llength $adc_list] instance(s) of $adc_master"
+set adc_keepout {}
+foreach adc $adc_list {
+  set box [box_microns [$adc getBBox]]
+  lassign $box x0 y0 x1 y1
+  lassign $adc_size adc_width adc_height
+  set ok [expr {abs($x0 - $die_x0) < 1e-6 && abs($y0 - $die_y0) < 1e-6 && [$adc getOrient] eq "R0"
+    && abs($x1 - $x0 - $adc_width) < 1e-6 && abs($y1 - $y0 - $adc_height) < 1e-6}]
+  result $ok adc_position [format "%s at (%.3f %.3f) (%.3f %.3f) %s" [clean_name [$adc getName]] \
+    $x0 $y0 $x1 $y1 [$adc getOrient]]
+  set adc_keepout [list $x0 $y0 [expr {$x1 + $adc_halo}] [expr {$y1 + $adc_halo}]]
+}
+
+set expected_srams [expr {[dict size $sram_groups] * $sram_columns}]
+result [expr {[llength $sram_list] == $expected_srams}] sram_count \
+  "[llength $sram_list] of $expected_srams instances of $sram_master"
+
+set row_bottoms {}
+foreach {group prefix} $sram_groups {
+  set members {}
+  foreach inst $sram_list {
+    if {[regexp {^(\w+)\[(\d+)\]} [clean_name [$inst getName]] -> generate_block column]
+        && $generate_block eq $prefix} {
+      lappend members [list $column $inst]
+    }
+  }
+  set members [lsort -integer -index 0 $members]
+  set problems {}
+  set ys {}
+  set previous_right {}
+  foreach member $members {
+    lassign $member column inst
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    lappend ys $y0
+    if {[$inst getOrient] ne $sram_orientation} {
+      lappend problems "column $column turned [$inst getOrient]"
+    }
+    if {![on_grid $x0 $site_width] || ![on_grid $y0 $row_height]} {
+      lappend problems "column $column off the placement grid at ($x0 $y0)"
+    }
+    if {$previous_right ne ""} {
+      set gap [expr {$x0 - $previous_right}]
+      if {$gap < 0.8 * $sram_channel || $gap > 1.2 * $sram_channel} {
+        lappend problems [format "channel left of column %d is %.3f um" $column $gap]
+      }
+    }
+    set previous_right $x1
+  }
+  if {[llength $members] != $sram_columns} {
+    lappend problems "[llength $members] columns"
+  }
+  if {[llength [lsort -unique -real $ys]] > 1} {
+    lappend problems "columns not in one row"
+  }
+  if {$previous_right ne "" && $die_x1 - $previous_right > $macro_grid_x + 1e-6} {
+    lappend problems [format "row ends %.3f um short of the right edge" [expr {$die_x1 - $previous_right}]]
+  }
+  if {[llength $problems] == 0} {
+    result 1 sram_$group [format "%d columns in a row at y %.3f, index order left to right" \
+      [llength $members] [lindex $ys 0]]
+  } else {
+    result 0 sram_$group [join $problems ", "]
+  }
+  lappend row_bottoms [lindex $ys 0]
+}
+set top_row_ok [expr {[llength $row_bottoms] == 2 && [lindex $row_bottoms 0] < [lindex $row_bottoms 1]}]
+set top_gap [expr {$die_y1 - [lindex $row_bottoms end] - [microns [[$db findMaster $sram_master] getHeight]]}]
+result [expr {$top_row_ok && $top_gap >= 0 && $top_gap <= $macro_grid_y + $row_height}] sram_rows \
+  [format "statistics row below the defect-map row, %.3f um below the top edge" $top_gap]
+
+# keep-outs: nothing in the ADC halo, nothing on a macro
+set intruders {}
+set macro_boxes {}
+foreach inst [concat $adc_list $sram_list] {
+  lappend macro_boxes [box_microns [$inst getBBox]]
+}
+foreach inst $cell_list {
+  set box [box_microns [$inst getBBox]]
+  if {$adc_keepout ne "" && [overlaps $box $adc_keepout]} {
+    lappend intruders [clean_name [$inst getName]]
+    continue
+  }
+  foreach macro_box $macro_boxes {
+    if {[overlaps $box $macro_box]} {
+      lappend intruders [clean_name [$inst getName]]
+      break
+    }
+  }
+}
+result [expr {[llength $intruders] == 0}] keepout \
+  "[llength $intruders] cells in the ADC halo or on a macro [lrange $intruders 0 4]"
+
+# no signal on M7 over the ADC: blockages fill the room around the grid's own M7 shapes
+set top_layer [$tech findLayer $top_signal_layer]
+set spacing [microns [$top_layer getSpacing]]
+foreach adc $adc_list {
+  lassign [box_microns [$adc getBBox]] ax0 ay0 ax1 ay1
+  set covered 0.0
+  set shapes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $top_layer} {
+      lappend shapes [box_microns $box]
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $top_layer} {
+          lassign [box_microns $shape] x0 y0 x1 y1
+          lappend shapes [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+            [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+        }
+      }
+    }
+  }
+  foreach shape $shapes {
+    lassign $shape x0 y0 x1 y1
+    set width [expr {min($x1, $ax1) - max($x0, $ax0)}]
+    set height [expr {min($y1, $ay1) - max($y0, $ay0)}]
+    if {$width > 0 && $height > 0} {
+      set covered [expr {$covered + $width * $height}]
+    }
+  }
+  set share [expr {$covered / (($ax1 - $ax0) * ($ay1 - $ay0))}]
+  result [expr {$share >= 0.99}] adc_blockage \
+    [format "%.1f%% of %s over the ADC blocked or taken by the grid" [expr {100 * $share}] $top_signal_layer]
+}
+
+# registers fenced next to a macro
+foreach region [$block getRegions] {
+  set boxes [lmap box [$region getBoundaries] {box_microns $box}]
+  set members [$region getRegionInsts]
+  set outside 0
+  foreach inst $members {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    set inside 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$x0 >= $bx0 - 1e-6 && $y0 >= $by0 - 1e-6 && $x1 <= $bx1 + 1e-6 && $y1 <= $by1 + 1e-6} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      incr outside
+    }
+  }
+  result [expr {[llength $members] > 0 && $outside == 0}] fence_[$region getName] \
+    "[llength $members] cells, $outside outside"
+}
+
+# pins on their planned sides
+set sram_left $die_x1
+foreach inst $sram_list {
+  set sram_left [expr {min($sram_left, [microns [[$inst getBBox] xMin]])}]
+}
+set adc_right [lindex $adc_keepout 2]
+set adc_top [lindex $adc_keepout 3]
+set grouped {}
+foreach {group side patterns share} $pin_groups {
+  set misplaced {}
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    incr count
+    dict incr grouped $name
+    set box [$bterm getBBox]
+    lassign [box_microns $box] x0 y0 x1 y1
+    set on_side [switch $side {
+      left {expr {abs($x0 - $die_x0) < 1e-6 && $y0 >= $adc_top}}
+      right {expr {abs($x1 - $die_x1) < 1e-6}}
+      top {expr {abs($y1 - $die_y1) < 1e-6 && $x1 <= $sram_left}}
+      bottom {expr {abs($y0 - $die_y0) < 1e-6 && $x0 >= $adc_right}}
+    }]
+    if {!$on_side} {
+      lappend misplaced [format "%s at (%.3f %.3f)" $name $x0 $y0]
+    }
+  }
+  result [expr {$count > 0 && [llength $misplaced] == 0}] pins_$group \
+    "$count ports on the $side edge[expr {[llength $misplaced] ? ", misplaced: [lrange $misplaced 0 4]" : ""}]"
+}
+set ungrouped {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $grouped [$bterm getName]] || [dict get $grouped [$bterm getName]] != 1} {
+    lappend ungrouped [$bterm getName]
+  }
+}
+result [expr {[llength $ungrouped] == 0}] pins_planned "[llength $ungrouped] ports in no group or in several [lrange $ungrouped 0 4]"
+
+# signal layers
+set top_allowed [[$tech findLayer $top_signal_layer] getRoutingLevel]
+lassign [split $signal_layers -] low_name high_name
+result [expr {[[$tech findLayer $high_name] getRoutingLevel] <= $top_allowed}] routing_layers \
+  "signals on $signal_layers, at most $top_signal_layer"
+set high_signals {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_allowed} {
+        lappend high_signals [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_allowed} {
+      lappend high_signals [$net getName]
+      break
+    }
+    if {[$shape getTechLayer] eq $top_layer && $adc_keepout ne ""
+        && [overlaps [box_microns $shape] [box_microns [[lindex $adc_list 0] getBBox]]]} {
+      lappend high_signals "[$net getName] over the ADC"
+      break
+    }
+  }
+}
+result [expr {[llength $high_signals] == 0}] signal_layers \
+  "[llength $high_signals] signal pins or wires above $top_signal_layer or on it over the ADC [lrange $high_signals 0 4]"
+
+# scan flops
+set plain_flops {}
+set scan_flops {}
+foreach inst $cell_list {
+  set master [$inst getMaster]
+  if {![$master isSequential]} {
+    continue
+  }
+  set master_name [$master getName]
+  if {[string match SDF* $master_name]} {
+    lappend scan_flops $inst
+    continue
+  }
+  if {[string match ICG* $master_name] || [string match DLL* $master_name]} {
+    continue
+  }
+  set allowed 0
+  foreach pattern $unscanned_masters {
+    if {[string match $pattern $master_name]} {
+      set allowed 1
+    }
+  }
+  if {!$allowed} {
+    lappend plain_flops [clean_name [$inst getName]]
+  }
+}
+result [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] scan_flops \
+  "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops left [lrange $plain_flops 0 4]"
+
+# Scan enable may pass buffers that repair adds, so its tree is followed from the port.
+set enable_sinks {}
+set pending [list [[$block findBTerm $scan_enable_port] getNet]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master_name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      dict set enable_sinks [$inst getName] 1
+    }
+  }
+}
+set unenabled 0
+foreach inst $scan_flops {
+  if {![dict exists $enable_sinks [$inst getName]]} {
+    incr unenabled
+  }
+}
+result [expr {$unenabled == 0}] scan_enable "$unenabled scan flops without $scan_enable_port at SE"
+
+# A chain runs from scan_in to scan_out through SI and QN, and may pass buffers, inverters
+# and lockup latches on the way.
+proc chain_successors {net} {
+  set flops {}
+  set ports {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend flops $inst
+      } elseif {[regexp {^(BUF|INV|DLL|DHL)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+if {$scan_stitched} {
+  set lengths {}
+  set visited {}
+  set broken {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+      lappend broken "scan_in\[$chain\] missing"
+      continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    while {1} {
+      lassign [chain_successors $net] flops ports
+      if {[llength $flops] == 1 && ![dict exists $visited [[lindex $flops 0] getName]]} {
+        set flop [lindex $flops 0]
+        dict set visited [$flop getName] 1
+        incr length
+        set net [[$flop findITerm QN] getNet]
+        continue
+      }
+      if {[llength $flops] > 1} {
+        lappend broken "chain $chain forks after $length flops"
+      } elseif {[lsearch -exact $ports "scan_out\[$chain\]"] < 0} {
+        lappend broken "chain $chain ends after $length flops without reaching scan_out\[$chain\]"
+      }
+      break
+    }
+    lappend lengths $length
+  }
+  set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+  result [expr {[llength $broken] == 0 && [llength $lengths] == $scan_chain_count && $spread <= 1
+    && [dict size $visited] == [llength $scan_flops]}] scan_chains \
+    "lengths $lengths, [dict size $visited] of [llength $scan_flops] scan flops on a chain [lrange $broken 0 3]"
+} else {
+  puts "NOTE scan_chains: not stitched at this stage, enable and flop swap checked only"
+}
+
+if {$failures > 0} {
+  puts "floorplan check: $failures failed"
+  exit 1
+}
+puts "floorplan check: all passed"
+exit 0
