@@ -451,8 +451,11 @@ Registers
 
 The AHB slave accepts only 32-bit transfers (``ahb_hsize`` = 2) on word
 addresses. Any other transfer, and any access outside the map, ends with an
-ERROR response (two cycles, as AHB-Lite requires) and changes nothing. Wait
-states are inserted with ``ahb_hreadyout`` low.
+ERROR response and changes nothing. Wait states are inserted with
+``ahb_hreadyout`` low. A fabric register access takes one wait state. An
+ERROR response is one wait state followed by the two ERROR cycles that
+AHB-Lite requires. Writes to the read-only registers ID and EVT_DROP are
+ignored and end with OKAY.
 
 Address map
 ~~~~~~~~~~~
@@ -684,6 +687,19 @@ start in the cycle after ``ahb_hreadyout`` rises.
 After a word reset the word side takes a run, a clear or an access request
 only after it has seen that request low since the reset ended. The fabric side
 raises no new request until the previous acknowledge has fallen.
+
+Every word reset is reported to the fabric by a handshake: a word-side flag,
+set by the reset, stays high until the fabric has seen it, and the word side
+takes no request until then. STATUS.WRESET therefore stays 1 for the handshake
+and seven more ``hclk`` cycles after the word reset is released (24 to 56 ns).
+Resets that overlap in that time are reported once.
+
+A RUN or CLEAR written in the few cycles after a short word reset ends, before
+the fabric has seen that reset, is accepted and then cleared by it. A run
+taken so is dropped before any wedge opens; a clear taken so runs to the end.
+
+After RUN is written to 0, STATUS.RUNNING stays 1 for at least eight word
+cycles and until the open wedge has been written back.
 
 Macro enable and configuration
 ------------------------------

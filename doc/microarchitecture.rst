@@ -120,7 +120,7 @@ Units
      - AHB-Lite slave, fabric registers, held-record tag, macro enable and
        configuration sequencing
 
-Wrappers: ``sram_256x64``, ``clock_gate`` (ICGx1 cell), ``clock_mux`` (AO22
+Wrappers: ``sram_256x64``, ``clock_gate`` (ICGx2 cell, SLVT), ``clock_mux`` (AO22
 and inverter cells), ``clock_buf`` (buffer cell), ``sync_bit`` (two flip-flops),
 ``reset_sync`` (three flip-flops with asynchronous clear).
 
@@ -135,8 +135,8 @@ Signals between units
      - Meaning
    * - ``run_clk_en``
      - shadow, clkrst
-     - enable of ``wclk_run``; rises at the synchronized RUN rise, at least 8
-       cycles before ``run_active``, and stays high while ``scan_busy``
+     - enable of ``wclk_run``; rises at the synchronized RUN rise, 16 cycles
+       before ``run_active``, and stays high while ``scan_busy``
    * - ``run_active``
      - shadow, all
      - settings loaded and run requested; falls when RUN falls
