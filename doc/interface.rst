@@ -617,8 +617,9 @@ whole 256-bit record into a holding register in one request, and tags it with
 the group and wedge. A read of words 1 to 7 is answered from the holding
 register if the tag matches, and otherwise refills it first. The tag is made
 invalid when a refill starts and at every word reset, and set only when a
-refill completes. EVT_DROP and coefficient reads use a separate 32-bit
-register and leave the holding register and its tag alone.
+refill completes. A clear also makes the tag invalid, and a record read
+waits while CTRL.CLEAR reads 1. EVT_DROP and coefficient reads use a separate
+32-bit register and leave the holding register and its tag alone.
 
 Ordering where requests meet
 ----------------------------

@@ -335,6 +335,7 @@ module dsc_ahb
                   ctrl_adapt <= new_adapt;
                   if (new_clear) begin
                     clear_pending <= 1'b1;
+                    tag_valid <= 1'b0;
                   end
                 end
                 OFS_STATUS: begin
@@ -378,6 +379,9 @@ module dsc_ahb
             if (write_q || w_in_reset) begin
               resp_q <= 1'b1;
               state <= BUS_ERROR;
+            end else if (clear_pending) begin
+              // a record read waits here until the clear has finished
+              state <= BUS_DATA;
             end else if (rec_word != 3'd0 && tag_hit) begin
               hrdata <= hold_word;
               ready_q <= 1'b1;
