@@ -293,8 +293,10 @@ module dsc_access
     if (word_state == WORD_COEF_READ) begin
       rdata32 <= {{(32 - ACC_W){coef_rdata[ACC_W-1]}}, coef_rdata};
     end
-    if (word_state == WORD_RECORD && rec_qvalid) begin
-      hold_data[64*rec_qidx +: 64] <= rec_qdata;
+    for (int q = 0; q < 4; q++) begin
+      if (word_state == WORD_RECORD && rec_qvalid && rec_qidx == 2'(q)) begin
+        hold_data[64*q +: 64] <= rec_qdata;
+      end
     end
   end
 

@@ -86,8 +86,10 @@ module dsc_dmap
       if (issue) begin
         part_codes <= '1;
       end
-      if (win_valid) begin
-        part_codes[2 * win.index[4:0] +: 2] <= win.code;
+      for (int w = 0; w < 32; w++) begin
+        if (win_valid && win.index[4:0] == 5'(w)) begin
+          part_codes[2*w +: 2] <= win.code;
+        end
       end
     end
   end
