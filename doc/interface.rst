@@ -207,7 +207,7 @@ All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
 Equalizer
 ~~~~~~~~~
 
-Four FIRs of ``TAPS`` = 8 taps each. Coefficients are 8-bit signed, in units of
+Four FIRs of ``TAPS`` = 10 taps each. Coefficients are 8-bit signed, in units of
 1/64. FIR ``AM`` takes reader A to the main output, ``BM`` reader B to main,
 ``AA`` reader A to the adjacent output and ``BA`` reader B to adjacent.
 
@@ -368,7 +368,8 @@ open wedge also ends when the run stops. A wedge start must follow the
 previous one by at least 32 cycles.
 
 At the end of a wedge the scanner updates that wedge's statistics record and
-writes the rest of its defect map. A wedge that ends with no classified window
+writes the rest of its defect map, within 64 word cycles. A defect map is
+written one 64-bit part (four map words) at a time during its pass. A wedge that ends with no classified window
 still counts as a pass.
 
 Statistics record
@@ -675,7 +676,11 @@ The word domain is in reset while ``wresetn`` is low or the macro is disabled
 (in test mode, while ``wresetn`` is low). Reset is entered at once and left
 three word-clock edges after both causes are gone. ``evt_valid`` and the SRAM
 chip enables fall at once when reset is entered, even while the word clock is
-stopped. A wedge update cut by a word reset can leave that wedge's record or
+stopped. An access that ends more than four ``hclk`` cycles after a word reset was
+asserted ends with ERROR. One that ends sooner can still end with OKAY, since
+the fabric sees the reset through a synchronizer; a coefficient write so
+acknowledged is then cleared by the reset like every other word-domain state.
+A wedge update cut by a word reset can leave that wedge's record or
 map partly updated, and a clear cut by it can leave the SRAMs partly cleared.
 Every other record and map is unchanged.
 

@@ -1,7 +1,7 @@
 package dsc_pkg;
 
   // equalizer size
-  localparam int TAPS = 8;
+  localparam int TAPS = 10;
 
   // extra error fan-out stages beyond the planned one (0 to 2)
   localparam int FANOUT_EXTRA = 0;
