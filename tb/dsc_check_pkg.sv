@@ -457,11 +457,10 @@ package dsc_check_pkg;
     endfunction
 
     // a word reset, from wresetn, a macro disable or hresetn
+    // the pass of an open wedge is lost: its record keeps the old value, while the map parts written so far stay
     function void word_reset();
-      if (scan.wedge_open) begin
-        mem_unknown[STAT][scan.pass.wedge] = 1;
+      if (scan.wedge_open)
         mem_unknown[DMAP][scan.pass.wedge] = 1;
-      end
       for (int g = 0; g < 2; g++)
         for (int w = 0; w < WEDGES; w++)
           if (wq <= mem_hi[g][w] || r_clear)

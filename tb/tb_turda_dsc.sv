@@ -588,6 +588,10 @@ module tb_turda_dsc;
 
   int classify_wedges[5] = '{7, 8, 9, 10, 7};
 
+  // taps of MM, MA, AA and AM, near the channel's responses
+  int first_taps[4][3] = '{'{21, 10, 3}, '{5, -3, 1}, '{17, 13, 2}, '{9, 6, -1}};
+  bit [5:0] target_taps[4][3];
+
   task automatic test_workload();
     int wedges;
     int gate_total;
@@ -872,6 +876,35 @@ module tb_turda_dsc;
     drop_check(last_seen, 1);
     for (int w = 0; w < 3; w++)
       record_check(STAT, 300 + w);
+
+    // targets of all four groups: every tap bit at 0 and at 1 (a pass, then its complement), both signs,
+    // even and odd sync offsets, each checked through the exact window sums of its records
+    program_coefs(3);
+    for (int pass = 0; pass < 4; pass++) begin
+      int offsets[4] = '{4, 5, 0, 3};
+      bit [15:0] groups[4] = '{A_TGT_MM, A_TGT_MA, A_TGT_AA, A_TGT_AM};
+      program_settings();
+      wr(A_SYNC_OFFSET, 32'(offsets[pass]));
+      for (int g = 0; g < 4; g++) begin
+        for (int k = 0; k < 3; k++) begin
+          if (pass == 0)
+            target_taps[g][k] = 6'(first_taps[g][k]);
+          else if (pass == 2)
+            target_taps[g][k] = 6'(m.pick(-32, 31));
+          else
+            target_taps[g][k] = ~target_taps[g][k];
+        end
+        wr(groups[g], {10'd0, target_taps[g][2], 2'd0, target_taps[g][1], 2'd0, target_taps[g][0]});
+      end
+      run_start(0);
+      plan_wedge(310 + pass, 0, 128 * 3, 1);
+      plan_wait();
+      run_stop();
+      record_check(STAT, 310 + pass);
+      record_check(DMAP, 310 + pass);
+    end
+    cycles(64);
+    m.check(m.exp_event.size() == 0, $sformatf("%0d events not delivered", m.exp_event.size()));
   endtask
 
   // R3: record reads around wedge-end updates, out of order and in bursts; the held-record tag across resets
@@ -899,6 +932,16 @@ module tb_turda_dsc;
       for (int word = 0; word < 8; word++)
         record_read(DMAP, wedge, word);
     end
+
+    // a held record outlasts the scanner's own reads for the update of another wedge
+    plan_sync_point(first);
+    record_read(STAT, 20, 0);
+    plan_wedge(130, 0, 128);
+    plan_wedge(131, 128 + 60, 128);
+    plan_wait();
+    m.check(m.hold_valid && m.hold_group == STAT && m.hold_wedge == 20, "statistics wedge 20 not held");
+    for (int word = 1; word < 8; word++)
+      record_read(STAT, 20, word);
     run_stop();
 
     // out of order across wedges and groups
@@ -1040,18 +1083,32 @@ module tb_turda_dsc;
     adopt_unknown();
     record_check(STAT, 40);
     record_check(DMAP, 40);
+    record_check(STAT, 41);
     record_check(STAT, 42);
     record_check(DMAP, 42);
     coef_check_all();
     wr(A_EQ_CFG, 32'h0000_0208);
-    // a new run works as usual
+
+    // a new run measures nothing before its first sector sync, then works as usual
     program_coefs(3);
     run_start(1);
+    plan.push(1, 45, 0, 0);
+    plan.idle(12);
+    repeat (128 * 2)
+      plan.push(0, 0, 0, 1);
+    plan.idle(20);
     plan_wedge(44, 0, 128 * 3, 1);
     plan_wait();
     run_stop();
     record_check(STAT, 44);
     record_check(DMAP, 44);
+    record_check(STAT, 45);
+    record_check(DMAP, 45);
+    record_read(STAT, 45, 0);
+    m.check(m.last_rdata == 32'h0000_0001,
+            $sformatf("wedge 45 without a sector sync: word 0 %h, expected one pass and no window", m.last_rdata));
+    // the pass cut by the reset is lost, and no later wedge start ends it
+    record_check(STAT, 41);
     coef_check_all();
     cycles(64);
     m.check(m.exp_event.size() == 0, $sformatf("%0d events not delivered", m.exp_event.size()));
@@ -1263,6 +1320,10 @@ module tb_turda_dsc;
     run_stop();
     record_check(STAT, 90);
     record_check(STAT, 300);
+    record_check(DMAP, 90);
+    record_check(DMAP, 300);
+    m.check(m.mem_cur[STAT][90] != '0 && m.mem_cur[STAT][300] != '0 && m.mem_cur[DMAP][90] != '1 &&
+            m.mem_cur[DMAP][300] != '1, "wedges 90 and 300 hold only cleared records before the clear");
 
     // clear, then reads that wait for it and return the cleared record
     record_read(STAT, 90, 0);
@@ -1277,6 +1338,12 @@ module tb_turda_dsc;
     poll(A_CTRL, 32'h100, 32'h0, 1000);
     for (int i = 0; i < 20; i++)
       record_read(m.pick(0, 1), m.pick(0, 511), m.pick(0, 7));
+
+    // both groups of the wedges written before the clear read zero records and all-ones maps
+    record_check(STAT, 90);
+    record_check(DMAP, 90);
+    record_check(STAT, 300);
+    record_check(DMAP, 300);
 
     // run and clear exclude each other
     wr(A_CTRL, 32'h0000_0100);
@@ -1303,6 +1370,7 @@ module tb_turda_dsc;
     for (int i = 0; i < 16; i++)
       record_read(m.pick(0, 1), m.pick(0, 511), m.pick(0, 7));
     record_check(STAT, 91);
+    record_check(DMAP, 91);
   endtask
 
   // main
