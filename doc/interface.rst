@@ -680,10 +680,11 @@ stopped. An access that ends more than four ``hclk`` cycles after a word reset w
 asserted ends with ERROR. One that ends sooner can still end with OKAY, since
 the fabric sees the reset through a synchronizer; a coefficient write so
 acknowledged is then cleared by the reset like every other word-domain state.
-A wedge update cut by a word reset can leave that wedge's record or
-map partly updated, and the defect map of the wedge open at the reset keeps
-the parts that its pass had already written, and a clear cut by it can leave the SRAMs partly cleared.
-Every other record and map is unchanged.
+A wedge update cut by a word reset can leave that wedge's record or map
+partly updated. The defect map of the wedge open at the reset keeps the parts
+that its pass had already written, while its record is unchanged. A clear cut
+by a word reset can leave the SRAMs partly cleared. Every other record and map
+is unchanged.
 
 The fabric domain is in reset while ``hresetn`` is low and for three ``hclk``
 edges after it rises. ``ahb_hreadyout`` is low during that time, and the
