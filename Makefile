@@ -20,8 +20,11 @@ include tools/flow.mk
 # design inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 SDC_FUNC ?= constraints/func.sdc
+SDC_SHIFT ?= constraints/shift.sdc
 ADC_LEF ?= views/turda_adc.lef
 ADC_LIB_SLOW ?= views/turda_adc_ss.lib
+ADC_LIB_TYPICAL ?= views/turda_adc_tt.lib
+ADC_LIB_FAST ?= views/turda_adc_ff.lib
 
 # results
 BUILD := build
@@ -34,16 +37,22 @@ FLOORPLAN_DB := $(PNR_DIR)/2_floorplan.odb
 PDN_DB := $(PNR_DIR)/2_pdn.odb
 PLACE_DB := $(PNR_DIR)/3_place.odb
 PLACE_DEF := $(PNR_DIR)/3_place.def
+CTS_DB := $(PNR_DIR)/4_cts.odb
+ROUTE_DB := $(PNR_DIR)/5_route.odb
+FINAL_DB := $(PNR_DIR)/6_final.odb
 
 # the layout scripts take their inputs from these
 export DSC_NETLIST := $(abspath $(NETLIST))
 export DSC_SDC := $(abspath $(SDC_FUNC))
+export DSC_SDC_SHIFT := $(abspath $(SDC_SHIFT))
 export DSC_ADC_LEF := $(abspath $(ADC_LEF))
 export DSC_ADC_LIB := $(abspath $(ADC_LIB_SLOW))
+export DSC_ADC_LIB_TYPICAL := $(abspath $(ADC_LIB_TYPICAL))
+export DSC_ADC_LIB_FAST := $(abspath $(ADC_LIB_FAST))
 export DSC_PNR_DIR := $(abspath $(PNR_DIR))
 export DSC_THREADS := $(PNR_THREADS)
 
-.PHONY: tools synth floorplan place bench check_floorplan equiv early ci signoff FORCE
+.PHONY: tools views model synth floorplan place cts route final bench check_floorplan equiv early ci signoff targets FORCE
 
 tools:
 	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
@@ -103,7 +112,7 @@ $(PDN_DB): $(STAMPS)/pdn
 place: $(PLACE_DB)
 
 PLACE_INPUTS = $(PDN_DB) $(SDC_FUNC) $(ADC_LEF) $(ADC_LIB_SLOW) $(SRAM_LEF) $(SRAM_LIB) \
-  flow/settings.tcl flow/place.tcl flow/picture.tcl
+  flow/settings.tcl flow/place.tcl flow/scan.tcl flow/clocks.tcl flow/picture.tcl
 
 $(STAMPS)/place: FORCE $(PDN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PNR_RUN),$(PNR_VERSION))
@@ -111,6 +120,53 @@ $(STAMPS)/place: FORCE $(PDN_DB)
 $(PLACE_DB): $(STAMPS)/place
 	@mkdir -p $(PNR_DIR)/logs
 	$(PNR_RUN) flow/place.tcl 2>&1 | tee $(PNR_DIR)/logs/3_place.log
+
+# clock tree, routing and the final views
+cts: $(CTS_DB)
+
+ADC_LIBS = $(ADC_LIB_SLOW) $(ADC_LIB_TYPICAL) $(ADC_LIB_FAST)
+CTS_INPUTS = $(PLACE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ADC_LIBS) $(SRAM_LIB) \
+  flow/settings.tcl flow/clocks.tcl flow/cts.tcl flow/scan_clock.tcl
+
+$(STAMPS)/cts: FORCE $(PLACE_DB)
+	$(call stamp,$(CTS_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(CTS_DB): $(STAMPS)/cts
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/cts.tcl 2>&1 | tee $(PNR_DIR)/logs/4_1_cts.log
+	$(PNR_RUN) flow/scan_clock.tcl 2>&1 | tee $(PNR_DIR)/logs/4_2_scan_clock.log
+
+route: $(ROUTE_DB)
+
+ROUTE_INPUTS = $(CTS_DB) $(SDC_FUNC) $(ADC_LIBS) $(SRAM_LIB) \
+  flow/settings.tcl flow/clocks.tcl flow/route.tcl
+
+$(STAMPS)/route: FORCE $(CTS_DB)
+	$(call stamp,$(ROUTE_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(ROUTE_DB): $(STAMPS)/route
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
+
+final: $(FINAL_DB)
+
+# every mode at every corner, one session each
+FINAL_MODES := func shift
+FINAL_CORNERS := slow typical fast
+FINAL_INPUTS = $(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ADC_LEF) $(ADC_LIBS) $(SRAM_LEF) $(SRAM_LIB) \
+  flow/settings.tcl flow/clocks.tcl flow/final.tcl flow/final_timing.tcl flow/gds.py flow/picture.tcl
+
+$(STAMPS)/final: FORCE $(ROUTE_DB)
+	$(call stamp,$(FINAL_INPUTS),$(PNR_RUN) klayout openroad,$(PNR_VERSION); klayout -v)
+
+$(FINAL_DB): $(STAMPS)/final
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/final.tcl 2>&1 | tee $(PNR_DIR)/logs/6_final.log
+	@for mode in $(FINAL_MODES); do for corner in $(FINAL_CORNERS); do \
+	  DSC_MODE=$$mode DSC_CORNER=$$corner $(PNR_RUN) flow/final_timing.tcl \
+	    > $(PNR_DIR)/logs/6_final_$${mode}_$${corner}.log 2>&1 || exit 1; \
+	  echo "$$mode $$corner:"; cat $(PNR_DIR)/6_final_$${mode}_$${corner}.txt; \
+	done; done
 
 check_floorplan: $(PLACE_DB)
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
@@ -132,7 +188,7 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv
 equiv: $(EQUIV_DIR)/passed
 
 # sign-off checks
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS)
@@ -148,5 +204,30 @@ ci:
 	$(MAKE) equiv
 	$(MAKE) early
 
-signoff: place
-	signoff run $(SIGNOFF_CONFIG)
+# the ADC macro's views, rebuilt for sign-off to compare with the committed ones
+views:
+	@mkdir -p $(BUILD)/views
+	python3 scripts/views/adc_lef.py > $(BUILD)/views/turda_adc.lef
+	python3 scripts/views/adc_lib.py $(BUILD)/views
+
+model:
+	tests/run_adapt_model.sh
+
+# targets that the sign-off command does not measure
+SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+
+targets:
+	@status=0; \
+	DSC_CHECK_DESIGN=$(FINAL_DB) DSC_CHECK_SPEF=$(PNR_DIR)/6_final.spef $(PNR_RUN) scripts/targets/word_clock.tcl || status=1; \
+	python3 scripts/targets/cells.py slvt $(PNR_DIR)/6_final.def || status=1; \
+	python3 scripts/targets/cells.py count $(NETLIST) || status=1; \
+	python3 scripts/targets/adc_ir_drop.py $(SIGNOFF_OUT) || status=1; \
+	tests/xcheck/run.sh || status=1; \
+	tests/scan/run.sh -n $(PNR_DIR)/6_final.v -c $(PNR_DIR)/scan_chains.txt || status=1; \
+	openroad -no_init -exit tests/views/check_views.tcl || status=1; \
+	exit $$status
+
+signoff: final views
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) targets || status=1; \
+	exit $$status

@@ -19,6 +19,24 @@ report_design_area
 write_db $pnr_dir/3_1_global_place.odb
 write_def $pnr_dir/3_1_global_place.def
 
+# scan chains by location
+source $flow_dir/scan.tcl
+write_db $pnr_dir/3_2_scan.odb
+write_def $pnr_dir/3_2_scan.def
+
+# Ports get a buffer each, so that no port meets logic directly. Ports under case analysis
+# are left out, which is right for test_mode and scan_en, constant in every mode. The
+# forwarded clocks keep the driver that the clock tree stage balances.
+set forwarded {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    lappend forwarded {*}[get_nets -of_objects [get_property $clock sources]]
+  }
+}
+set_dont_touch $forwarded
+buffer_ports -inputs -outputs
+unset_dont_touch $forwarded
+
 # electrical repair, then legal rows
 estimate_parasitics -placement
 repair_design

@@ -13,8 +13,11 @@ set design turda_dsc
 set platform_dir [setting_from_env FLOW_HOME /opt/orfs/flow]/platforms/asap7
 set netlist [setting_from_env DSC_NETLIST $project_root/build/synth/turda_dsc.v]
 set sdc_files [setting_from_env DSC_SDC $project_root/constraints/func.sdc]
+set shift_sdc_files [setting_from_env DSC_SDC_SHIFT $project_root/constraints/shift.sdc]
 set adc_lef [setting_from_env DSC_ADC_LEF $project_root/views/turda_adc.lef]
 set adc_lib [setting_from_env DSC_ADC_LIB $project_root/views/turda_adc_ss.lib]
+set adc_lib_typical [setting_from_env DSC_ADC_LIB_TYPICAL $project_root/views/turda_adc_tt.lib]
+set adc_lib_fast [setting_from_env DSC_ADC_LIB_FAST $project_root/views/turda_adc_ff.lib]
 set pnr_dir [file normalize [setting_from_env DSC_PNR_DIR $project_root/build/pnr]]
 set threads [setting_from_env DSC_THREADS 4]
 
@@ -29,16 +32,25 @@ set sram_master fakeram_256x64
 set sram_lef $platform_dir/lef/$sram_master.lef
 set adc_master turda_adc
 
-# slow corner, the one that placement times against
+# cell libraries of a corner (SS, TT or FF) in every flavor
 set lib_dir $platform_dir/lib/NLDM
-set slow_libs {}
-foreach vt $vt_flavors {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib.gz]
+proc corner_libs {corner} {
+  set libs {}
+  foreach vt $::vt_flavors {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+                             SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend libs $::lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_$release
+    }
   }
-  lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_*.lib]
+  return $libs
 }
-lappend slow_libs $lib_dir/$sram_master.lib $adc_lib
+
+# The slow corner is the one that placement times against. The clock tree and the repairs
+# add the fast one for hold, and the typical one gives the clock slew. The memory has a
+# typical view only.
+set slow_libs [concat [corner_libs SS] $lib_dir/$sram_master.lib $adc_lib]
+set typical_libs [concat [corner_libs TT] $lib_dir/$sram_master.lib $adc_lib_typical]
+set fast_libs [concat [corner_libs FF] $lib_dir/$sram_master.lib $adc_lib_fast]
 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
@@ -75,7 +87,14 @@ set scan_swaps {
 }
 set scan_enable_port scan_en
 set scan_chain_count 8
-set scan_stitched 0
+set scan_stitched 1
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_port_buffer BUFx2_ASAP7_75t_R
+set scan_column_width 6.0
+
+# a synchronizer's first stage, with its instance path as the match, and its second stage
+set synchronizer_first_stage {^(.*)\.meta\$}
+set synchronizer_second_stage q
 
 # the two reset synchronizers are the only flops left out of the chains
 set unscanned_masters {DFFASRHQNx1_ASAP7_75t_*}
@@ -120,3 +139,36 @@ set test_pin_span 40.0
 # placement
 set place_density 0.55
 set worst_path_count 10
+
+# clock tree, all of SLVT cells
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_leaf_fanout 32
+set clock_trunk_width *2
+set clock_trunk_spacing *2
+
+# Forwarded clocks: ps after the registers' mean at the port, and how far a tap may lie.
+# The delay is aimed at on placement estimates, and about 10 ps of it is lost to routing.
+set forwarded_clock_delay 55
+set forwarded_clock_tolerance 5
+set forwarded_clock_reach 40
+
+# scan clock: delay cells ahead of a test mux, until the trees meet within the tolerance
+set clock_delay_cell BUFx2_ASAP7_75t_R
+set scan_tree_tolerance 10
+
+# routing and sign-off views
+set route_adjustment 0.10
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# timing repair, in ps beyond the constraints
+# Shift paths are repaired on placement estimates only, so they keep a wider hold margin.
+set setup_margin 10
+set hold_margin 10
+set shift_hold_margin 15
