@@ -30,3 +30,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL declares the ports and ties the outputs low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the word-clock tree to the fabric-clock tree"
+
+[[rebuilt]]
+committed = "views/turda_adc.lef"
+built = "build/views/turda_adc.lef"
+
+[[rebuilt]]
+committed = "views/turda_adc_*.lib"
+built = "build/views/turda_adc_*.lib"
