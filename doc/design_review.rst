@@ -14,6 +14,12 @@ A case is serious when the block would break a requirement or return wrong
 results in normal use, and minor when the fault needs an unusual sequence or
 costs only margin.
 
+The bench runs are the testbench's plusargs: ``test=workload``, ``regs``,
+``adapt``, ``classify``, ``records``, ``wreset``, ``hreset``, ``disable``,
+``update_reset`` and ``clear``. Every row's bench case passes in CI. The layout
+cases were run on the routed layout of run r03 and in the whole sign-off run
+r04 (runs/).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 22

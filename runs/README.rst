@@ -1,0 +1,74 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Slack is at the slow
+corner (SS, 0.63 V, 100 C) with the 5% derates and the locked uncertainty;
+hold is given at SS and FF in func mode, and in shift mode where it was
+timed. Each record (``rNN_*.rst``) gives the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold SS / FF (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01, TAPS = 8
+     - 60073d3
+     - synthesis
+     - -158 (ideal clocks, no wires)
+     - -20,587
+     - not timed
+     - n/a
+     - n/a
+     - 31,537 cells, 4,498 um2
+   * - r02, TAPS = 8
+     - 3c75551
+     - placement
+     - +20.8
+     - 0
+     - not timed
+     - 0
+     - n/a
+     - 53.34% at global placement
+   * - r02, TAPS = 10
+     - 76c5bfa
+     - placement
+     - -20.3
+     - -39.8
+     - not timed
+     - 0
+     - n/a
+     - 36,964 cells, 53.53% at global placement
+   * - r03, TAPS = 8, first route
+     - 3c75551 with the back-end stages
+     - routed
+     - +28.3
+     - 0
+     - +26.9 / +9.9; shift -24.9
+     - 7 edges
+     - 0
+     - 53.6%
+   * - r03, TAPS = 8, shift hold margin 15 ps
+     - as above
+     - routed
+     - +38.9
+     - 0
+     - +32.9 / +8.4; shift +2.8
+     - 0
+     - 0
+     - 53.6%
+   * - r03, TAPS = 10
+     - 76c5bfa
+     - routed, GDS
+     - +27.6 (sign-off +35.4)
+     - 0
+     - +30.4 / +11.4; shift +2.3 (sign-off +6.0)
+     - 0
+     - 0
+     - 18,874 um2 of cells, 54%
