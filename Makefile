@@ -52,7 +52,7 @@ export DSC_ADC_LIB_FAST := $(abspath $(ADC_LIB_FAST))
 export DSC_PNR_DIR := $(abspath $(PNR_DIR))
 export DSC_THREADS := $(PNR_THREADS)
 
-.PHONY: tools views model synth floorplan place cts route final bench check_floorplan equiv early ci signoff targets FORCE
+.PHONY: tools views check_views model synth floorplan place cts route final bench check_floorplan equiv early ci signoff targets FORCE
 
 tools:
 	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
@@ -196,8 +196,13 @@ bench:
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
+check_views:
+	openroad -no_init -exit tests/views/check_views.tcl
+
 ci:
 	$(MAKE) tools
+	$(MAKE) check_views
+	$(MAKE) model
 	$(MAKE) bench
 	$(MAKE) place
 	$(MAKE) check_floorplan
@@ -224,10 +229,10 @@ targets:
 	python3 scripts/targets/adc_ir_drop.py $(SIGNOFF_OUT) || status=1; \
 	tests/xcheck/run.sh || status=1; \
 	tests/scan/run.sh -n $(PNR_DIR)/6_final.v -c $(PNR_DIR)/scan_chains.txt || status=1; \
-	openroad -no_init -exit tests/views/check_views.tcl || status=1; \
 	exit $$status
 
 signoff: final views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
 	$(MAKE) targets || status=1; \
+	$(MAKE) check_views || status=1; \
 	exit $$status

@@ -51,8 +51,8 @@ The test command, which CI runs on a clean clone, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, synthesis, the floorplan, power grid and placement stages, the
+It runs the QA test of the ADC macro's views, the reference model's own
+test, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the floorplan, power grid and placement stages, the
 floorplan check, the equivalence check of the placed netlist against the RTL,
 and the sign-off command's early checks on the placed layout. Other targets:
 
