@@ -72,3 +72,21 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0
      - 18,874 um2 of cells, 54%
+   * - r04, whole sign-off
+     - e77e2cc
+     - sign-off (FAIL: rtl, structure, crossings)
+     - +35.4
+     - 0
+     - +30.5 / +10.6; shift +6.0
+     - 0
+     - 0
+     - 53.8%, 35,184 um2 die
+   * - r05, whole sign-off
+     - 42d94e5
+     - sign-off (FAIL: rtl)
+     - +35.4
+     - 0
+     - +30.5 / +10.6; shift +6.0
+     - 0
+     - 0
+     - 53.8%, 35,184 um2 die

@@ -49,10 +49,6 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[31]"]
 reason = "the slave treats SEQ like NONSEQ, so HTRANS[0] is not needed, and no register has a writable bit 31"
 
-[[retimed]]
-registers = ["u_eq.product*", "u_lms.step*", "u_lms.acc*"]
-reason = "synthesis names the bits of these multi-dimensional unpacked arrays differently from the RTL reader, so they cannot be paired by name; the project's equivalence check proves the placed netlist equal to the RTL"
-
 [[crossing]]
 scheme = "other"
 from = ["u_ahb.*", "u_access.*"]

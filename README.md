@@ -14,36 +14,42 @@ The block is flat in ASAP7, with the ADC macro at its lower-left corner.
 
 ## Status
 
-The RTL is frozen at this commit, with TAPS = 10 and the outline
-229.824 x 153.090 um (35,184 um2), which gives 53.5% utilization at global
-placement. The design is not signed off yet: the last whole sign-off run
-(r04) failed `rtl`, `structure` and `crossings`, which the sign-off
-configuration now answers; `structure` and `crossings` then passed on the same
-layout, and `rtl` and `record` wait for the next whole run. Open items stand
-in `signoff/pending`. Figures below come from the layout built at commit
-e77e2cc (runs r03 and r04); the records are in `runs/`.
+The RTL is frozen, with TAPS = 10 and the outline 229.824 x 153.090 um
+(35,184 um2), which gives 53.5% utilization at global placement. The design
+is **not signed off**. The last whole sign-off run (r05) passed 28 checks,
+DRC, LVS, timing in both modes at every corner, power and drop among them,
+and failed one: `rtl`, where 92 registers fed by three multi-dimensional
+arrays cannot be paired by name with the RTL. That item stands in
+`signoff/pending` with its cause; the project's own equivalence check proves
+the placed netlist equal to the RTL. Every target script of the project
+passes on the same layout. Figures below come from the layout built at
+commit e77e2cc and the runs r03 to r05 on it; the records are in `runs/`.
+
+Also open: the clock trunk is not confined to M6 and M7, the word-clock gates
+are one per enable rather than one per branch tap (skew is 28 ps regardless),
+and the floorplan check reads placed layouts only.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 2 samples per reader per cycle | 2.0 | bench workload, r04 |
+| throughput | 2 samples per reader per cycle | 2.0 | bench workload, r05 |
 | adaptation delay | at most 8 cycles | 6 | bench trajectory check |
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.4 ps (func), +1.67 ns (shift) | r04 |
-| hold, SS and FF | 0 | +30.5 / +10.6 ps (func), +11.8 / +6.0 ps (shift) | r04 |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.4 ps (func), +1.67 ns (shift) | r04, r05 |
+| hold, SS and FF | 0 | +30.5 / +10.6 ps (func), +11.8 / +6.0 ps (shift) | r04, r05 |
 | word-clock insertion delay | 350 ps | 244 ps (SS), 157 ps (FF) | word-clock script on r03 |
 | word-clock skew | 80 ps | 28.1 ps (SS), 20.9 ps (FF) | word-clock script on r03 |
-| port registers from the mean arrival | 30 ps | 16.2 ps | r04 |
+| port registers from the mean arrival | 30 ps | 16.2 ps | r04, r05 |
 | SLVT share | 35% of cells | 11.3% | r03 |
-| static drop per rail | 2% | 0.49% | r04 |
-| static drop at the ADC supply pins | 1% | not yet measured | next whole run |
+| static drop per rail | 2% | 0.49% (3.4 mV) | r04, r05 |
+| static drop at the ADC supply pins | 1% | 0.29% (2.0 mV on VDD, 1.9 mV on VSS) | ADC drop script on r05 |
 | utilization at global placement | 53 +/- 1% | 53.53% (final 53.8%) | r02, r04 |
 | cells | about 50,000 planned | 36,964 at TAPS = 10 | r01 |
-| router and DRC violations | 0 | 0 and 0 | r04 |
-| LVS | clean | pass | r04 |
+| router and DRC violations | 0 | 0 and 0 | r04, r05 |
+| LVS | clean | pass | r04, r05 |
 | mutants | 85% and 70% | 90% and 85% | CI |
 | coverage | 90% of lines and branches | 98.6% and 96.8% | CI |
-| power (workload, TT) | none | 51.4 mW, about 1.65 mW per SRAM | r04 |
+| power (workload, TT) | none | 51.4 mW, about 1.65 mW per SRAM | r04, r05 |
 
 ## Building and testing
 
