@@ -66,3 +66,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 35183.0
+max = 35185.0
