@@ -30,7 +30,9 @@ module dsc_eq
   logic [3:0][TAPS-1:0][COEF_W-1:0] coef;
   logic [3:0][TAPS:0][SAMPLE_W-1:0] window;
 
-  logic signed [PROD_W-1:0] product [4][2][TAPS];
+  // packed, so that every product register keeps one flat name in the RTL and
+  // the netlist alike
+  logic [3:0][1:0][TAPS-1:0][PROD_W-1:0] product;
 
   logic signed [SUM_W-1:0] sum_main [2];
   logic signed [SUM_W-1:0] sum_adj [2];
@@ -64,8 +66,8 @@ module dsc_eq
       sum_main[ph] = '0;
       sum_adj[ph] = '0;
       for (int k = 0; k < TAPS; k++) begin
-        sum_main[ph] = sum_main[ph] + product[0][ph][k] + product[1][ph][k];
-        sum_adj[ph] = sum_adj[ph] + product[2][ph][k] + product[3][ph][k];
+        sum_main[ph] = sum_main[ph] + $signed(product[0][ph][k]) + $signed(product[1][ph][k]);
+        sum_adj[ph] = sum_adj[ph] + $signed(product[2][ph][k]) + $signed(product[3][ph][k]);
       end
     end
   end

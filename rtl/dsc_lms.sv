@@ -39,10 +39,12 @@ module dsc_lms
 
   logic [3:0][LINE_LEN-1:0][SAMPLE_W-1:0] source;
   logic signed [GRAD_W-1:0] gradient [4][TAPS];
-  logic signed [STEP_W-1:0] step [4][TAPS];
+  // step and acc are registers: packed, so that each bit keeps one flat name in
+  // the RTL and the netlist alike
+  logic [3:0][TAPS-1:0][STEP_W-1:0] step;
   logic signed [DIFF_W-1:0] difference [4][TAPS];
   logic signed [ACC_W-1:0] updated [4][TAPS];
-  logic signed [ACC_W-1:0] acc [4][TAPS];
+  logic [3:0][TAPS-1:0][ACC_W-1:0] acc;
   logic [MEAS_DEPTH-1:0] measured;
   logic apply;
 
@@ -81,7 +83,7 @@ module dsc_lms
   always_comb begin
     for (int f = 0; f < 4; f++) begin
       for (int k = 0; k < TAPS; k++) begin
-        difference[f][k] = acc[f][k] - step[f][k];
+        difference[f][k] = $signed(acc[f][k]) - $signed(step[f][k]);
         updated[f][k] = difference[f][k] > ACC_MAX ? ACC_MAX[ACC_W-1:0]
                       : difference[f][k] < ACC_MIN ? ACC_MIN[ACC_W-1:0]
                       : difference[f][k][ACC_W-1:0];
@@ -104,7 +106,8 @@ module dsc_lms
   end
 
   // read port without a register, because the clock of this unit stops between runs
-  assign coef_rdata = acc[coef_idx[5:4]][coef_idx[3:0]];
+  // (the access unit ends a read of a tap at or above TAPS with ERROR)
+  assign coef_rdata = coef_idx[3:0] < 4'(TAPS) ? acc[coef_idx[5:4]][coef_idx[3:0]] : '0;
 
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
