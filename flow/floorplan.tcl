@@ -82,42 +82,12 @@ if {[llength $unscanned] > 0} {
   utl::error FLW 1 "flops without a scan twin: [lrange $unscanned 0 9]"
 }
 
-# outline from the scan netlist, the macros and an estimate of the taps
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_margin $row_height
-set tap_width [microns [[$db findMaster $tap_master] getWidth]]
-set sram_master_db [$db findMaster $sram_master]
-set sram_spanned_rows [expr {[dict size $sram_groups] * [microns [$sram_master_db getHeight]] / $row_height}]
-
-# Each row gets two end cells and a tap every four tap distances, and each SRAM column
-# cuts its rows once more. The die keeps the ratio, and its core leaves one row free at
-# the top and the bottom so that no rail reaches past the outline.
-set core_area [expr {($cell_area + $macro_area) / $utilization_target}]
-set width [expr {sqrt($core_area * $aspect_ratio)}]
-set rows [expr {$width / $aspect_ratio / $row_height}]
-set tap_count [expr {$rows * (2 + $width / (4.0 * $tap_distance)) + 2 * $sram_columns * $sram_spanned_rows}]
-set tap_estimate [expr {$tap_count * $tap_width * $row_height}]
-set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization_target}]
-set die_height [expr {$core_margin + sqrt($core_margin ** 2 + $core_area / $aspect_ratio)}]
-set die_height [snap_up $die_height $row_height]
-set die_width [snap_up [expr {$die_height * $aspect_ratio}] $macro_grid_x]
-puts [format "outline: %.3f x %.3f um, cells %.1f um2, macros %.1f um2, taps about %.1f um2" \
-  $die_width $die_height $cell_area $macro_area $tap_estimate]
-
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $core_margin $die_width [expr {$die_height - $core_margin}]]
+# frozen outline
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $tracks_tcl
+lassign $die_area die_x0 die_y0 die_width die_height
+set core_margin [expr {[lindex $core_area 1] - $die_y0}]
+set sram_master_db [$db findMaster $sram_master]
 
 # ADC macro at the corner, abutting the outline
 set adc_insts {}
@@ -270,6 +240,9 @@ fence adc_capture [list 0 [expr {$adc_top + $adc_halo}] [expr {$adc_right + $adc
 # taps, also in the channels between the SRAMs
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $sram_row_halo -halo_width_y $sram_row_halo -row_min_width 1.0
+
+puts "cells, taps and macros over the core before placement:"
+report_design_area
 
 # pins on their planned edges
 set side_spans [dict create \

@@ -67,10 +67,14 @@ set top_signal_layer M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
-# outline
+# outline, frozen at RTL freeze
+# The core leaves one row free at the top and the bottom, so that no rail reaches past
+# the die. Utilization at global placement is held to the target by the floorplan check.
+set die_area {0 0 229.824 153.090}
+set core_area {0 0.270 229.824 152.820}
+set aspect_ratio 1.5
 set utilization_target 0.53
 set utilization_tolerance 0.01
-set aspect_ratio 1.5
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_R

@@ -1,6 +1,6 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
-set placed_def [setting_from_env DSC_CHECK_DEF $pnr_dir/3_place.def]
+set design_file [setting_from_env DSC_CHECK_DESIGN $pnr_dir/3_place.odb]
 set global_def [setting_from_env DSC_CHECK_GLOBAL_DEF $pnr_dir/3_1_global_place.def]
 
 set failures 0
@@ -36,33 +36,47 @@ proc clean_name {name} {
   return [string map {\\ {}} $name]
 }
 
-foreach file [list $placed_def $global_def] {
+foreach file [list $design_file $global_def] {
   if {![file readable $file]} {
     puts "FAIL input: $file cannot be read"
     exit 1
   }
 }
 
-foreach lef [list $tech_lef {*}$cell_lefs $sram_lef $adc_lef] {
-  read_lef $lef
+# a placed or routed layout, as a database or as DEF
+if {[file extension $design_file] eq ".odb"} {
+  read_db $design_file
+} else {
+  foreach lef [list $tech_lef {*}$cell_lefs $sram_lef $adc_lef] {
+    read_lef $lef
+  }
+  read_def $design_file
 }
-read_def $placed_def
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [ord::get_db_tech]
 
-# outline
+# frozen outline
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set core_box [box_microns [$block getCoreArea]]
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set ratio [expr {$die_width / $die_height}]
-result [expr {abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] outline \
-  [format "%.3f x %.3f um, %.3f wide" $die_width $die_height $ratio]
+set frozen 1
+foreach actual [concat $die_x0 $die_y0 $die_x1 $die_y1 $core_box] planned [concat $die_area $core_area] {
+  if {abs($actual - $planned) > 0.5 / $dbu} {
+    set frozen 0
+  }
+}
+result [expr {$frozen && abs($ratio - $aspect_ratio) <= 0.01 * $aspect_ratio}] outline \
+  [format "die %.3f x %.3f um, %.3f wide, core (%.3f %.3f) (%.3f %.3f), frozen die %s, core %s" \
+    $die_width $die_height $ratio {*}$core_box $die_area $core_area]
 
 # utilization at global placement, from the components of that stage's DEF
 # Fill and decap cells are left out, as sign-off counts them.
-set core_area [expr {[microns [[$block getCoreArea] dx]] * [microns [[$block getCoreArea] dy]]}]
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set core_size [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set channel [open $global_def]
 set global_text [read $channel]
 close $channel
@@ -85,10 +99,19 @@ foreach line [split $global_text \n] {
     set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
-set utilization [expr {$used_area / $core_area}]
-result [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}] utilization \
-  [format "%.2f%% at global placement, target %.0f +/- %.0f%%" [expr {100 * $utilization}] \
-    [expr {100 * $utilization_target}] [expr {100 * $utilization_tolerance}]]
+set utilization [expr {$used_area / $core_size}]
+set layout_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+    set layout_area [expr {$layout_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+}
+set in_band [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}]
+result [expr {$used_area > 0 && $in_band}] utilization \
+  [format "%.2f%% at global placement, target %.0f +/- %.0f%%, %.2f%% in this layout" \
+    [expr {100 * $utilization}] [expr {100 * $utilization_target}] \
+    [expr {100 * $utilization_tolerance}] [expr {100 * $layout_area / $core_size}]]
 
 # macros
 set adc_list {}
@@ -311,6 +334,9 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $ungrouped] == 0}] pins_planned "[llength $ungrouped] ports in no group or in several [lrange $ungrouped 0 4]"
 
 # signal layers
+# Pins and wires of signal nets stay at or below the top signal layer. The ADC blocks M1
+# to M6 and the M7 blockage covers the rest of its area, so a wire over it may only end on
+# one of its pins, which sit just inside its top edge.
 set top_allowed [[$tech findLayer $top_signal_layer] getRoutingLevel]
 lassign [split $signal_layers -] low_name high_name
 result [expr {[[$tech findLayer $high_name] getRoutingLevel] <= $top_allowed}] routing_layers \
@@ -328,28 +354,76 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set wire [$net getWire]
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
-    }
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_allowed} {
-      lappend high_signals [$net getName]
-      break
-    }
-    if {[$shape getTechLayer] eq $top_layer && $adc_keepout ne ""
-        && [overlaps [box_microns $shape] [box_microns [[lindex $adc_list 0] getBBox]]]} {
-      lappend high_signals "[$net getName] over the ADC"
-      break
+set adc_box {}
+set pin_reach 0.1
+set adc_pins {}
+foreach adc $adc_list {
+  set adc_box [box_microns [$adc getBBox]]
+  foreach iterm [$adc getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lassign [box_microns [$iterm getBBox]] x0 y0 x1 y1
+      dict lappend adc_pins [[$iterm getNet] getName] [list [expr {$x0 - $pin_reach}] \
+        [expr {$y0 - $pin_reach}] [expr {$x1 + $pin_reach}] [expr {$y1 + $pin_reach}]]
     }
   }
 }
+set routed_nets 0
+set over_adc {}
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set name [$net getName]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set level [[$via getTopLayer] getRoutingLevel]
+    } else {
+      set level [[$shape getTechLayer] getRoutingLevel]
+    }
+    if {$level > $top_allowed} {
+      lappend high_signals $name
+    }
+    if {$adc_box eq ""} {
+      continue
+    }
+    lassign [box_microns $shape] x0 y0 x1 y1
+    if {![overlaps [list $x0 $y0 $x1 $y1] $adc_box]} {
+      continue
+    }
+    lassign $adc_box ax0 ay0 ax1 ay1
+    set ix0 [expr {max($x0, $ax0)}]
+    set iy0 [expr {max($y0, $ay0)}]
+    set ix1 [expr {min($x1, $ax1)}]
+    set iy1 [expr {min($y1, $ay1)}]
+    set at_pin 0
+    if {[dict exists $adc_pins $name]} {
+      foreach pin_box [dict get $adc_pins $name] {
+        lassign $pin_box px0 py0 px1 py1
+        if {$ix0 >= $px0 && $iy0 >= $py0 && $ix1 <= $px1 && $iy1 <= $py1} {
+          set at_pin 1
+        }
+      }
+    }
+    if {!$at_pin} {
+      lappend over_adc $name
+    }
+  }
+}
+set high_signals [lsort -unique $high_signals]
+set over_adc [lsort -unique $over_adc]
 result [expr {[llength $high_signals] == 0}] signal_layers \
-  "[llength $high_signals] signal pins or wires above $top_signal_layer or on it over the ADC [lrange $high_signals 0 4]"
+  "$routed_nets routed signal nets, [llength $high_signals] with pins or wires above $top_signal_layer [lrange $high_signals 0 4]"
+result [expr {$adc_box ne "" && [llength $over_adc] == 0}] adc_wires \
+  "[llength $over_adc] signal nets wired over the ADC other than to its pins [lrange $over_adc 0 4]"
 
 # scan flops
 set plain_flops {}
