@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] settings.tcl]
 set_thread_count $threads
 
-read_db $pnr_dir/5_route.odb
+read_db $pnr_dir/5_3_eco.odb
 set block [ord::get_db_block]
 report_design_area
 
