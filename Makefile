@@ -39,6 +39,7 @@ PLACE_DB := $(PNR_DIR)/3_place.odb
 PLACE_DEF := $(PNR_DIR)/3_place.def
 CTS_DB := $(PNR_DIR)/4_cts.odb
 ROUTE_DB := $(PNR_DIR)/5_route.odb
+ECO_DB := $(PNR_DIR)/5_3_eco.odb
 FINAL_DB := $(PNR_DIR)/6_final.odb
 
 # the layout scripts take their inputs from these
@@ -52,7 +53,7 @@ export DSC_ADC_LIB_FAST := $(abspath $(ADC_LIB_FAST))
 export DSC_PNR_DIR := $(abspath $(PNR_DIR))
 export DSC_THREADS := $(PNR_THREADS)
 
-.PHONY: tools views check_views model synth floorplan place cts route final bench check_floorplan equiv early ci signoff targets FORCE
+.PHONY: tools views check_views model synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
 
 tools:
 	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
@@ -148,15 +149,27 @@ $(ROUTE_DB): $(STAMPS)/route
 	@mkdir -p $(PNR_DIR)/logs
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
 
+# timing repair on the routed layout, where a mode misses at a corner
+eco: $(ECO_DB)
+
+ECO_INPUTS = $(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ADC_LIBS) $(SRAM_LIB) flow/settings.tcl flow/eco.tcl
+
+$(STAMPS)/eco: FORCE $(ROUTE_DB)
+	$(call stamp,$(ECO_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(PNR_DIR)/logs
+	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_3_eco.log
+
 final: $(FINAL_DB)
 
 # every mode at every corner, one session each
 FINAL_MODES := func shift
 FINAL_CORNERS := slow typical fast
-FINAL_INPUTS = $(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ADC_LEF) $(ADC_LIBS) $(SRAM_LEF) $(SRAM_LIB) \
+FINAL_INPUTS = $(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) $(ADC_LEF) $(ADC_LIBS) $(SRAM_LEF) $(SRAM_LIB) \
   flow/settings.tcl flow/clocks.tcl flow/final.tcl flow/final_timing.tcl flow/gds.py flow/picture.tcl
 
-$(STAMPS)/final: FORCE $(ROUTE_DB)
+$(STAMPS)/final: FORCE $(ECO_DB)
 	$(call stamp,$(FINAL_INPUTS),$(PNR_RUN) klayout openroad,$(PNR_VERSION); klayout -v)
 
 $(FINAL_DB): $(STAMPS)/final
@@ -169,7 +182,12 @@ $(FINAL_DB): $(STAMPS)/final
 	done; done
 
 check_floorplan: $(PLACE_DB)
-	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(PNR_DIR)/logs/check_floorplan.log
+	DSC_CHECK_DESIGN=$(PLACE_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(PNR_DIR)/logs/check_floorplan.log
+
+check_final_floorplan: $(FINAL_DB)
+	DSC_CHECK_DESIGN=$(FINAL_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(PNR_DIR)/logs/check_final_floorplan.log
 
 # equivalence of the placed netlist with the RTL
 EQUIV_INPUTS = $(PLACE_DB) $(NETLIST) design.json $(RTL) $(SRAM_LIB) $(ADC_LIB_SLOW) \
@@ -197,7 +215,7 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
 check_views:
-	openroad -no_init -exit tests/views/check_views.tcl
+	$(PNR_RUN) tests/views/check_views.tcl
 
 ci:
 	$(MAKE) tools
@@ -224,6 +242,10 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
 targets:
 	@status=0; \
 	DSC_CHECK_DESIGN=$(FINAL_DB) DSC_CHECK_SPEF=$(PNR_DIR)/6_final.spef $(PNR_RUN) scripts/targets/word_clock.tcl || status=1; \
+	for corner in slow fast; do \
+	  DSC_CORNER=$$corner DSC_CHECK_DESIGN=$(FINAL_DB) DSC_CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+	    $(PNR_RUN) scripts/targets/macro_interfaces.tcl || status=1; \
+	done; \
 	python3 scripts/targets/cells.py slvt $(PNR_DIR)/6_final.def || status=1; \
 	python3 scripts/targets/cells.py count $(NETLIST) || status=1; \
 	python3 scripts/targets/adc_ir_drop.py $(SIGNOFF_OUT) || status=1; \
@@ -233,6 +255,41 @@ targets:
 
 signoff: final views
 	@status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
+	$(MAKE) check_final_floorplan || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) check_views || status=1; \
+	$(MAKE) check_handoff || status=1; \
+	exit $$status
+
+# hand-off views for chip integration, from the final database into their own folder
+.PHONY: handoff check_handoff
+
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v _func.sdc _shift.sdc \
+  $(foreach tag,ss tt ff,_$(tag).lib _$(tag).spef))
+export DSC_HANDOFF_DIR := $(abspath $(HANDOFF_DIR))
+
+HANDOFF_INPUTS = $(FINAL_DB) $(PNR_DIR)/6_final.gds $(SDC_FUNC) $(SDC_SHIFT) $(SIGNOFF_HOME)/sdc.tcl \
+  $(ADC_LIBS) $(SRAM_LIB) flow/settings.tcl flow/handoff.tcl flow/handoff_timing.tcl
+
+$(STAMPS)/handoff: FORCE $(FINAL_DB)
+	$(call stamp,$(HANDOFF_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+# each corner's shift session runs first, because the functional one adds its arcs to the model
+$(HANDOFF_VIEWS) &: $(STAMPS)/handoff
+	@mkdir -p $(HANDOFF_DIR)/work
+	$(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/handoff.log
+	@for corner in $(HANDOFF_CORNERS); do for mode in shift func; do \
+	  log=$(HANDOFF_DIR)/work/timing_$${corner}_$${mode}.log; \
+	  DSC_CORNER=$$corner DSC_MODE=$$mode $(PNR_RUN) flow/handoff_timing.tcl > $$log 2>&1 \
+	    || { tail -20 $$log; exit 1; }; \
+	  echo "timing model arcs: $$corner corner, $$mode mode"; \
+	done; done
+
+handoff: $(HANDOFF_VIEWS)
+
+check_handoff: $(HANDOFF_VIEWS)
+	@status=0; $(PNR_RUN) tests/handoff/check_handoff.tcl || status=1; \
+	for mode in func shift; do DSC_MODE=$$mode $(PNR_RUN) tests/handoff/check_sdc.tcl || status=1; done; \
 	exit $$status
