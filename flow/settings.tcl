@@ -176,3 +176,8 @@ foreach vt $vt_flavors {
 set setup_margin 10
 set hold_margin 10
 set shift_hold_margin 15
+
+# Electrical repair keeps 10% under the limits, since the routed wires and sign-off's own
+# extraction raised one scan input's slew 5 ps over the 320 ps limit where the estimate
+# was under it (r06).
+set electrical_margin 10
