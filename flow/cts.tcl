@@ -60,9 +60,8 @@ estimate_parasitics -placement
 
 # forwarded clocks
 # Each forwarded clock's driver takes the tap of its own branch, near it, that brings the
-# port nearest the set delay after the registers' mean arrival. In shift mode the port is
-# timed as an output of the scan clock against the register nearest the mean, with the
-# derates on both clock paths, so it must lag by about that much to hold.
+# port nearest the set delay after the registers' mean arrival. A later port gives the port
+# inputs hold that it takes from the event outputs, so the delay balances the two.
 set dbu [$block getDbUnitsPerMicron]
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -106,15 +105,20 @@ foreach clock [all_clocks] {
       }
     }
 
-    # each tap is tried, and the port's arrival measured
+    # Each tap is tried and the port's arrival measured. A tap that brings the port later
+    # than the tolerance is taken only where no other tap serves, because delay cells can
+    # make an early tap later but nothing makes a late one earlier.
     set best {}
     foreach net $candidates {
       $db_input disconnect
       $db_input connect $net
       estimate_parasitics -placement
-      set error [expr {abs([get_property $port arrival_max_rise] - $target)}]
-      if {[llength $best] == 0 || $error < [lindex $best 0]} {
-        set best [list $error $net]
+      set arrival [get_property $port arrival_max_rise]
+      set late [expr {$arrival > $target + $forwarded_clock_tolerance}]
+      set error [expr {abs($arrival - $target)}]
+      if {[llength $best] == 0 || $late < [lindex $best 2]
+          || ($late == [lindex $best 2] && $error < [lindex $best 0])} {
+        set best [list $error $net $late]
       }
     }
     $db_input disconnect

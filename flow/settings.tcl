@@ -153,8 +153,9 @@ set clock_trunk_width *2
 set clock_trunk_spacing *2
 
 # Forwarded clocks: ps after the registers' mean at the port, and how far a tap may lie.
-# The delay is aimed at on placement estimates, and about 10 ps of it is lost to routing.
-set forwarded_clock_delay 55
+# Routed, the ports should lag by 18 ps at the slow corner, where the event outputs and the
+# servo inputs keep equal hold at the fast one. Placement estimates read about 10 ps later.
+set forwarded_clock_delay 28
 set forwarded_clock_tolerance 5
 set forwarded_clock_reach 40
 
