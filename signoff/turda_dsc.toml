@@ -15,6 +15,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# In shift mode the word-clock test mux passes scan_clk to the forwarded-clock ports, so
+# they are generated clocks of scan_clk there and take its period and uncertainty. The
+# locked limits give them an entry for func mode only.
+[[timing.clock]]
+name = ["servo_clk", "evt_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.060]
+
 [[macro]]
 name = "turda_adc"
 lef = "views/turda_adc.lef"
@@ -97,3 +106,10 @@ scheme = "qualified"
 from = ["u_access.wdata_fab", "u_access.kind_fab", "u_access.index_fab"]
 to = ["u_access.wdata_word", "u_access.kind_word", "u_access.index_word"]
 reason = "request payload held on the fabric side while the request is high, taken when the synchronized request is seen"
+
+# clock-gate rules checked inside the design, on RTL only (the netlist flattens the gates)
+[[extra_bench]]
+top = "tb_turda_dsc"
+files = ["tb/adc_feed_pkg.sv", "tb/dsc_ref_pkg.sv", "tb/dsc_check_pkg.sv", "tb/dsc_gate_watch.sv", "tb/tb_turda_dsc.sv"]
+plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates"]
+timescale = "1ns/1ps"
