@@ -69,6 +69,7 @@
       "+test=classify",
       "+test=records",
       "+test=wreset",
+      "+test=handshake",
       "+test=hreset",
       "+test=disable",
       "+test=update_reset",

@@ -27,6 +27,46 @@ package dsc_check_pkg;
   localparam bit [15:0] A_N_OFFSET = 16'h0040;
   localparam bit [15:0] A_EVT_DROP = 16'h0044;
 
+  // clock-gate rules: the bench sets the flags, the watchers bound into the gate cells and memories count
+  localparam int GATE_FREE = 0;
+  localparam int GATE_RUN = 1;
+  localparam int GATE_LMS = 2;
+  localparam int GATE_SRAM = 3;
+  localparam int GATE_OTHER = 4;
+
+  bit gate_watch_on;
+  bit word_reset_pin;
+  bit scanner_quiet;
+  int gate_count[5];
+  int memory_count;
+  int gate_errors;
+
+  function automatic bit path_has(string path, string text);
+    for (int i = 0; i + text.len() <= path.len(); i++)
+      if (path.substr(i, i + text.len() - 1) == text)
+        return 1;
+    return 0;
+  endfunction
+
+  // instance names survive flattening, so the role is read off the watcher's own path
+  function automatic int gate_role(string path);
+    if (path_has(path, "u_gate_free"))
+      return GATE_FREE;
+    if (path_has(path, "u_gate_run"))
+      return GATE_RUN;
+    if (path_has(path, "u_gate_lms"))
+      return GATE_LMS;
+    if (path_has(path, "u_sram_"))
+      return GATE_SRAM;
+    return GATE_OTHER;
+  endfunction
+
+  function automatic void gate_fail(string text);
+    gate_errors++;
+    if (gate_errors <= 10)
+      $display("ERROR %0.1f ns %s", $realtime, text);
+  endfunction
+
   function automatic string resp_name(int resp);
     return (resp == OKAY) ? "OKAY" : (resp == ERROR) ? "ERROR" : (resp == EITHER) ? "either" : "none";
   endfunction

@@ -82,6 +82,7 @@ module tb_turda_dsc;
   int  ahb_request;
   int  ahb_served;
   int  ahb_transfers;
+  bit [31:0] noise_state = 32'h3C6E_F372;
 
   initial begin
     hclk = 1'b0;
@@ -196,6 +197,10 @@ module tb_turda_dsc;
     end
   end
 
+  // word reset as the gate watchers see it
+  always @(wresetn)
+    word_reset_pin = (wresetn === 1'b0);
+
   // macro enable
 
   // the word domain enters reset when the macro's enable pin falls
@@ -213,6 +218,25 @@ module tb_turda_dsc;
   end
 
   // AHB master
+
+  // AHB-Lite leaves the address and control signals of an IDLE cycle, and HWDATA outside a write's data
+  // phase, to the master; this one drives them with noise
+  function automatic bit [31:0] noise();
+    noise_state ^= noise_state << 13;
+    noise_state ^= noise_state >> 17;
+    noise_state ^= noise_state << 5;
+    return noise_state;
+  endfunction
+
+  function automatic void bus_idle();
+    bit [31:0] bits;
+    bits = noise();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = bits[15:0];
+    ahb_hwrite = bits[16];
+    ahb_hsize = bits[19:17];
+  endfunction
 
   // the only driver of the bus; ahb_run hands it the sequence in xs, pipelined as AHB-Lite allows
   initial begin : ahb_server
@@ -243,12 +267,12 @@ module tb_turda_dsc;
           ahb_hwrite = xs.x[addr_phase].write;
           ahb_hsize = xs.x[addr_phase].size;
         end else if (addr_phase < 0) begin
-          ahb_hsel = 1'b0;
-          ahb_htrans = 2'b00;
-          ahb_hwrite = 1'b0;
+          bus_idle();
         end
-        if (data_phase >= 0)
+        if (data_phase >= 0 && xs.x[data_phase].write)
           ahb_hwdata = xs.x[data_phase].wdata;
+        else
+          ahb_hwdata = noise();
         @(posedge hclk);
         ready = ahb_hreadyout;
         resp = ahb_hresp;
@@ -295,9 +319,8 @@ module tb_turda_dsc;
           addr_phase = -1;
         end
       end
-      ahb_hsel = 1'b0;
-      ahb_htrans = 2'b00;
-      ahb_hwrite = 1'b0;
+      bus_idle();
+      ahb_hwdata = noise();
       ahb_transfers += xs.x.size();
       ahb_served = ahb_request;
     end
@@ -315,6 +338,15 @@ module tb_turda_dsc;
   always @(posedge hclk)
     if (ahb_busy)
       last_xfer_end_ns = $realtime;
+
+  always @(posedge hclk)
+    if (!ahb_busy) begin
+      #0.2;
+      if (!ahb_busy) begin
+        bus_idle();
+        ahb_hwdata = noise();
+      end
+    end
 
   task automatic ahb_write_raw(bit [15:0] addr, bit [31:0] data, output int resp, output int waits,
                                input bit [2:0] size = 3'd2);
@@ -387,6 +419,13 @@ module tb_turda_dsc;
   task automatic wait_stopped();
     poll(A_STATUS, 32'h2, 32'h0);
     m.updates_done();
+  endtask
+
+  // stopped, with no coefficient write: the run and LMS clocks must not run
+  task automatic quiet_gates(int n);
+    scanner_quiet = 1;
+    cycles(n);
+    scanner_quiet = 0;
   endtask
 
   task automatic coef_write(int f, int k, int value);
@@ -531,6 +570,7 @@ module tb_turda_dsc;
     cycles(8);
     wr(A_CTRL, {30'd0, m.r_adapt, 1'b0});
     wait_stopped();
+    quiet_gates(24);
   endtask
 
   // hreadyout stays low for the three edges of the fabric reset
@@ -559,6 +599,7 @@ module tb_turda_dsc;
     wr(A_ADC_CTRL, 32'h1);
     wr(A_ADC_CFG, 32'h5A);
     wait_word_ready();
+    gate_watch_on = 1;
     wr(A_STATUS, 32'h8);
     clear_all();
   endtask
@@ -1114,6 +1155,92 @@ module tb_turda_dsc;
     m.check(m.exp_event.size() == 0, $sformatf("%0d events not delivered", m.exp_event.size()));
   endtask
 
+  // R2: a second word reset at every phase of the first one's reset handshake and of the accesses after it,
+  // with coefficient writes presented back to back from the first fabric cycle after the first reset
+  task automatic test_handshake();
+    int widths[3] = '{1, 2, 5};
+    program_settings();
+    for (int step = 0; step < 96; step++) begin
+      real second_start;
+      real second_end;
+      int okay_after;
+      int n;
+      hcycles(1);
+      #(0.3 + 0.37 * (step % 7));
+      word_reset_pulse(1.0 + (step % 2));
+      second_start = $realtime + 0.5 + step;
+      second_end = -1.0;
+      okay_after = 0;
+      n = 0;
+      fork
+        begin
+          #(second_start - $realtime);
+          word_reset_pulse(widths[step % 3] * 1.0);
+          second_end = $realtime;
+        end
+        while (okay_after < 2) begin
+          bit [31:0] value;
+          int resp;
+          int waits;
+          real t_start;
+          real t_end;
+          value = 32'(1000 * step + n + 1);
+          t_start = $realtime;
+          ahb_write_raw(coef_addr(n / TAPS, n % TAPS), value, resp, waits);
+          t_end = $realtime;
+          if (t_end < second_start) begin
+            if (resp == OKAY)
+              m.scan.set_coef(n / TAPS, n % TAPS, value);
+          end else if (t_start < second_start) begin
+            // in flight: OKAY only just after the reset asserted, and the reset then clears the write
+            if (resp == OKAY)
+              m.check(last_xfer_end_ns - second_start <= 4.0 * hclk_period,
+                      $sformatf("write %0d ended OKAY %0.1f ns after a second reset %0.1f ns into the first one's handshake",
+                                n, last_xfer_end_ns - second_start, 0.5 + step));
+          end else if (resp == OKAY) begin
+            m.scan.set_coef(n / TAPS, n % TAPS, value);
+            if (second_end >= 0.0 && t_start >= second_end)
+              okay_after++;
+          end
+          n++;
+          if (n >= 4 * TAPS) begin
+            m.fail($sformatf("no two OKAY writes after a second reset %0d ns into the handshake", step));
+            break;
+          end
+        end
+      join
+      // each write went to its own coefficient, so a write that ended with ERROR and still landed shows
+      wait_word_ready();
+      for (int i = 0; i < n; i++)
+        coef_check(i / TAPS, i % TAPS);
+    end
+
+    // word-state accesses back to back, each request raised while the last acknowledge may still be high
+    for (int i = 0; i < 8; i++) begin
+      int k;
+      bit [31:0] first;
+      bit [31:0] second;
+      k = i % TAPS;
+      first = 32'(m.pick(-131072, 131071)) & 32'h0003_FFFF;
+      second = 32'(m.pick(-131072, 131071)) & 32'h0003_FFFF;
+      xs.clear();
+      xs.add(1, coef_addr(1, k), first);
+      xs.add(0, coef_addr(1, k));
+      xs.add(1, coef_addr(1, k), second);
+      xs.add(0, coef_addr(1, k));
+      xs.add(0, A_EVT_DROP);
+      ahb_run();
+      for (int j = 0; j < 5; j++)
+        m.check(xs.x[j].resp == OKAY, $sformatf("back-to-back access %0d of %0d: %s", j, i, resp_name(xs.x[j].resp)));
+      m.check(xs.x[1].rdata == {{14{first[17]}}, first[17:0]} && xs.x[3].rdata == {{14{second[17]}}, second[17:0]},
+              $sformatf("back-to-back coefficient reads %h and %h, written %h and %h", xs.x[1].rdata, xs.x[3].rdata,
+                        first, second));
+      m.check(xs.x[4].rdata == 0, $sformatf("EVT_DROP %h after back-to-back accesses", xs.x[4].rdata));
+      m.scan.set_coef(1, k, $signed(second[17:0]));
+    end
+    coef_check_all();
+  endtask
+
   // hresetn alone in mid-traffic, then a write in the first cycle
   task automatic test_hreset();
     bit [31:0] data;
@@ -1423,6 +1550,7 @@ module tb_turda_dsc;
       "classify": test_classify();
       "records": test_records();
       "wreset": test_wreset();
+      "handshake": test_handshake();
       "hreset": test_hreset();
       "disable": test_disable();
       "update_reset": test_update_reset();
@@ -1431,6 +1559,14 @@ module tb_turda_dsc;
     endcase
     cycles(4);
     m.check(adc_feed_pkg::pin_errors == 0, "macro pin rule broken");
+    // +gates: the clock-gate watchers must have been bound into every gate and memory
+    if ($test$plusargs("gates"))
+      m.check(gate_count[GATE_FREE] == 1 && gate_count[GATE_RUN] == 1 && gate_count[GATE_LMS] == 1 &&
+              gate_count[GATE_SRAM] == 16 && memory_count == 16,
+              $sformatf("gate watchers bound: free %0d, run %0d, LMS %0d, memory gates %0d, memories %0d, other %0d",
+                        gate_count[GATE_FREE], gate_count[GATE_RUN], gate_count[GATE_LMS], gate_count[GATE_SRAM],
+                        memory_count, gate_count[GATE_OTHER]));
+    m.check(gate_errors == 0, $sformatf("%0d clock-gate rule violations", gate_errors));
     $display("%s: %0d checks, %0d AHB transfers, wait states up to %0d (fabric) and %0d (word clock), %0d word cycles",
              test_name, m.checks, ahb_transfers, m.max_wait_fabric, m.max_wait_word, m.wq);
     $display("FIGURE cycles %0d", m.wq);
