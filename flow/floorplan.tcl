@@ -223,13 +223,20 @@ foreach {group prefix} $sram_groups {
 }
 
 # ADC capture registers in a strip along the top of its halo
+# The word-clock test mux, which the macro's clock pin drives, joins them, so that the
+# tree starts at the corner under that pin.
 set capture {}
 foreach iterm [$adc getITerms] {
-  if {![$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm getNet] eq "NULL"} {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
     continue
   }
+  set clock_pin [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
   foreach sink [[$iterm getNet] getITerms] {
-    if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set sequential [[[$sink getInst] getMaster] isSequential]
+    if {$sequential != $clock_pin} {
       lappend capture [$sink getInst]
     }
   }
