@@ -275,6 +275,8 @@ dict for {mode kinds} $repairs {
   set design $result_db
 }
 
+# A copy keeps its source's file time, older than this stage's inputs, so make would run
+# the stage again each time.
 if {[dict size $repairs] == 0} {
   file copy -force $input_db $output_db
   set after $before
@@ -282,6 +284,7 @@ if {[dict size $repairs] == 0} {
   file copy -force $design $output_db
   set after [time_design $output_db after]
 }
+file mtime $output_db [clock seconds]
 
 # report
 set summary {}
