@@ -144,7 +144,7 @@ estimate_parasitics -placement
 report_clock_tree
 
 # setup at the slow corner, hold at both
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

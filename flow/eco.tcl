@@ -51,6 +51,12 @@ if {$session eq "time"} {
     }
     dict set result $check [list [tcl::mathfunc::min {*}$worst] $total [llength $failing]]
   }
+
+  # slew and capacitance, with the scan ports free as in the flow's electrical repair
+  if {$mode eq "func"} {
+    unset_case_analysis [get_ports [list $scan_enable_port scan_in*]]
+  }
+  dict set result electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   set channel [open $result_file w]
   puts $channel $result
   close $channel
@@ -100,6 +106,9 @@ if {$session eq "repair"} {
   }
 
   global_route -start_incremental
+  if {"electrical" in $repairs} {
+    repair_electrical
+  }
   if {"setup" in $repairs} {
     repair_timing -setup -setup_margin $setup_margin
   }
@@ -253,6 +262,9 @@ dict for {mode corners} $before {
     if {[lindex [dict get $result hold] 0] < 0} {
       dict lappend repairs $mode hold
     }
+    if {$mode eq "func" && [dict get $result electrical] > 0} {
+      dict lappend repairs $mode electrical
+    }
   }
 }
 
@@ -298,10 +310,12 @@ dict for {mode corners} $before {
       lappend summary [format "%-6s %-6s %-6s %9.1f ps %9.1f ps %16d %15d" $mode $corner $check \
         $worst_before $worst_after $failing_before $failing_after]
     }
+    lappend summary [format "%-6s %-6s %-32s %16d %15d" $mode $corner "slew and capacitance" \
+      [dict get $result electrical] [dict get $after $mode $corner electrical]]
   }
 }
 if {[dict size $repairs] == 0} {
-  lappend summary "no mode misses setup or hold at any corner, so nothing was repaired and\
+  lappend summary "no mode misses setup, hold, slew or capacitance at any corner, so nothing was repaired and\
     [file tail $input_db] is passed on unchanged"
 } else {
   dict for {mode kinds} $repairs {

@@ -39,7 +39,7 @@ unset_dont_touch $forwarded
 
 # electrical repair, then legal rows
 estimate_parasitics -placement
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_electrical
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,7 +27,7 @@ global_route -congestion_report_file $pnr_dir/5_1_congestion.rpt -verbose
 # repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+repair_electrical
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -182,3 +182,14 @@ set shift_hold_margin 15
 # extraction raised one scan input's slew 5 ps over the 320 ps limit where the estimate
 # was under it (r06).
 set electrical_margin 10
+
+# The functional constraints hold scan_en and the scan inputs at 0, which hides their nets
+# from the repair, while sign-off judges slew on them too (37 pins over in r08, scan_en
+# among them, which reaches every flop). They are set free for the repair and held again
+# after it, so this runs in sessions of the functional constraints only.
+proc repair_electrical {} {
+  set scan_ports [get_ports [list $::scan_enable_port scan_in*]]
+  unset_case_analysis $scan_ports
+  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+  set_case_analysis 0 $scan_ports
+}
