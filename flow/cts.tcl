@@ -15,8 +15,9 @@ foreach sdc $sdc_files {
   read_sdc $sdc
 }
 source $platform_dir/setRC.tcl
-# The platform prices clock wires at about 51 ohm/um, where the M5 that the tree is routed
-# on has 19, so the tree would be built for wires far slower than it gets.
+# The platform prices clock wires at about 51 ohm/um, more than any routing layer. M5's RC
+# (19 ohm/um) stands in for the mix the tree gets, trunk nets on M4 to M7 and leaf nets on
+# the signal layers, mostly M2 and M3.
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
