@@ -7,8 +7,12 @@ budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design itself. Each row below is a case that failed, with its
 severity, the change that was made, and the test or run that covers it.
 Rows R1 to R15 come from the first review and rows S1 to S5 from a second
-review of the same architecture. Every case held, and the fixes are part of
-the interface specification and the microarchitecture.
+review of the same architecture. Rows T1 to T4 come from a review of the clock
+tree as built, with its one gate per enable at the root instead of one per
+branch tap, its trunk layers and the position of its test mux. Every case
+held, and the fixes are part of the interface specification and the
+microarchitecture, and for rows T1 to T4 also of the specification and the
+floorplan.
 
 A case is serious when the block would break a requirement or return wrong
 results in normal use, and minor when the fault needs an unusual sequence or
@@ -17,8 +21,9 @@ costs only margin.
 The bench runs are the testbench's plusargs: ``test=workload``, ``regs``,
 ``adapt``, ``classify``, ``records``, ``wreset``, ``hreset``, ``disable``,
 ``update_reset`` and ``clear``. Every row's bench case passes in CI. The layout
-cases were run on the routed layout of run r03 and in the whole sign-off run
-r04 (runs/).
+cases of rows R and S were run on the routed layout of run r03 and in the
+whole sign-off run r04 (runs/), and those of rows T1 to T4 are covered by the
+next whole run.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +40,8 @@ r04 (runs/).
        reset, so the first run started from unknown coefficients and a
        coefficient write while stopped was lost.
      - serious
-     - Every gate enable includes the domain reset, and the LMS gate also
-       opens for a coefficient write.
+     - The enables of these gates include the domain reset, and the LMS gate
+       also opens for a coefficient write.
      - bench: run start after reset, coefficients checked in the first cycle;
        four-state simulation after reset with the gates closed
    * - R2
@@ -220,3 +225,45 @@ r04 (runs/).
        that produced it and delays only the coefficient update.
      - bench comparison of the coefficient trajectory against that model, at
        adaptation delays 6, 7 and 8
+   * - T1
+     - The floorplan left the word-clock test mux free, and placement put it
+       at (100.8, 76.4) um near the centroid of the sinks, about 100 um from
+       the corner where the requirements place it. The documents described
+       the tree from that position.
+     - minor
+     - The floorplan fences the mux into the capture strip under the macro's
+       clock pin, and the documents place it there.
+     - clock report of the tree stage and word-clock target script of the
+       next whole run
+   * - T2
+     - The stage breakdown of the microarchitecture hung the three
+       word-reset synchronizer flip-flops from the buffer after the mux,
+       about 94 ps after the macro pin at SS, which would be about 140 ps of
+       skew, while the skew figure counted them among its 5,540 sinks.
+     - minor
+     - The documents describe them as sinks of the balanced tree, which the
+       clock report of the tree stage confirms.
+     - clock report of the tree stage and word-clock target script of the
+       next whole run
+   * - T3
+     - The documents gave every clock net the layer range M4 to M7 and said
+       the tree was routed on M5. The router applies that range only to the
+       clock nets that drive no register, and the leaf nets take the signal
+       range M2 to M7.
+     - minor
+     - The specification and the microarchitecture state both ranges, and
+       the clock tree script names M5 only as the layer whose RC the tree is
+       estimated with.
+     - clock report of the tree stage and word-clock target script of the
+       next whole run
+   * - T4
+     - The specification said that every word-clock gate is open in the word
+       reset and that no tap carries both gated and free sinks. The 16 memory
+       gates follow their chip enables, which the word reset forces low, so
+       they are closed in reset, and the free subtree carries them beside
+       2,163 flip-flops.
+     - minor
+     - The documents state both. The memory clock pins still arrive within
+       the tree's skew, so the structure stays.
+     - clock report of the tree stage and word-clock target script of the
+       next whole run

@@ -1,24 +1,152 @@
 Turda-DSC integration notes
 ===========================
 
-Turda-DSC is delivered as one hard block with its GDS, LEF, Liberty for the
-slow, typical and fast corners, netlist, SPEF and the SDC of both modes. It
-contains the ADC macro, so the SoC sees the macro's analog pins at the
-block's own outline.
+Turda-DSC is delivered as one hard block, ``turda_dsc``, with an outline of
+229.824 x 153.090 um. It contains the ADC macro and the sixteen memories, so
+the SoC sees the macro's analog pins at the block's own outline. The block
+runs on the word clock that the macro generates and on the SoC's fabric
+clock, and it is powered from an M8 and M9 mesh that is also its supply pins.
+Figures below come from run r06, the routed layout of commit d42d86c and its
+sign-off. Figures that rest on the memory's typical-only view are marked as
+estimates.
 
 Placement in the SoC
 --------------------
 
-The ADC macro sits in the block's lower-left corner and abuts its left and
-bottom edges. Its reader inputs (``rda_p``, ``rda_n``, ``rdb_p``, ``rdb_n``)
-face out of the left edge and its reference (``vref``) out of the bottom edge,
-on M4 and M5. They are not routed inside the block, and the SoC must bring the
-analog routing to them at the outline, so the block is placed with that corner
-towards the analog front end.
+The ADC macro sits in the block's lower-left corner, at (0, 0) to (30, 48) um,
+and abuts the left and bottom edges. Its reader inputs face out of the left
+edge and its reference out of the bottom edge. They are not routed inside the
+block, so the block is placed with its lower-left corner towards the analog
+front end, and the SoC brings the analog routing to these pins at the
+outline.
 
-Signal pins lie on M1 to M7. M8 and M9 carry the block's VDD and VSS mesh,
-which is also its supply pins; the SoC connects to it from above. No SoC
-signal may cross the block on M1 to M7, and none may cross the ADC area on M7.
+.. list-table::
+   :header-rows: 1
+
+   * - ADC pin
+     - Edge
+     - Layer
+     - Position on the edge (um)
+   * - ``rda_p``
+     - left
+     - M4
+     - y 9.936 to 10.056
+   * - ``rda_n``
+     - left
+     - M4
+     - y 10.944 to 11.064
+   * - ``rdb_p``
+     - left
+     - M4
+     - y 29.952 to 30.072
+   * - ``rdb_n``
+     - left
+     - M4
+     - y 30.960 to 31.080
+   * - ``vref``
+     - bottom
+     - M5
+     - x 14.928 to 15.048
+
+These pins are not ports of the netlist and have no timing model, and the
+SoC's analog nets join them in layout only. The abstract carries them as
+analog pins, so that the SoC's analog routing has a target.
+
+Keep-outs
+~~~~~~~~~
+
+No SoC signal may cross the block on M1 to M7, and the abstract obstructs
+those layers over the whole outline. The ADC macro's own rule, that no M7
+signal crosses it, is covered by that keep-out, and inside the block it is
+held by an M7 routing blockage over the macro. M8 and M9 over the block carry
+its supply mesh.
+
+Pins
+----
+
+Signal pins lie on the outline, on M4 along the left edge and on M5 along the
+top and bottom edges. The pin plan of the flow settings gives each group a
+region of its edge, and the pin placer sets each pin inside it. The table
+gives the regions and the span that the pins of run r06 take. The abstract of
+a hand-off is the reference for exact positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Region (um)
+     - Pins of r06 (um)
+   * - left, above the macro
+     - M4
+     - ``servo_wedge_start``, ``servo_wedge_num[8:0]``,
+       ``servo_sector_sync``, ``servo_read_gate``, ``servo_clk``
+     - y 54.0 to 112.9
+     - y 88.2 to 112.8
+   * - left
+     - M4
+     - ``wresetn``
+     - y 112.9 to 117.8
+     - y 112.9
+   * - top, left part
+     - M5
+     - ``hclk``, ``hresetn``, ``ahb_*`` (92 pins)
+     - x 1.0 to 40.0
+     - x 1.1 to 40.0
+   * - top
+     - M5
+     - ``evt_clk``, ``evt_data[31:0]``, ``evt_valid``, ``evt_ready``
+     - x 40.0 to 56.8
+     - x 47.2 to 56.8
+   * - bottom, right of the macro
+     - M5
+     - ``scan_clk``, ``test_mode``, ``scan_in[7:0]``, ``scan_en``,
+       ``scan_out[7:0]``
+     - x 36.0 to 76.0
+     - x 36.0 to 36.9 and 75.2 to 76.0
+
+Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
+with a 10 fF load, in both modes.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 mesh, whose stripes are
+1.6 um wide, horizontal on M8 and vertical on M9, with VDD and VSS alternating
+at a pitch of 21.6 um for each pair. The SoC joins its own grid to these
+stripes and brings no supply to the block in any other way. Inside the
+block, M7, M6 and M5 straps take the supply down to the cell rails, the
+memories' M4 stripes and the ADC's M6 pins.
+
+The static drop limits of the requirements hold from the SoC's supply, so the
+block's share adds to the SoC's own. The block's share, measured from its
+mesh pins, is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Limit
+     - Block's share (r06)
+     - Left for the SoC at the block's mesh pins
+   * - any rail of the block
+     - 2% (14 mV at 0.7 V)
+     - 0.45% (3.18 mV on VSS, 2.87 mV on VDD)
+     - 1.55% (10.8 mV)
+   * - ADC supply pins
+     - 1% (7 mV)
+     - 0.29% (2.03 mV on VDD, 1.87 mV on VSS)
+     - 0.71% (5.0 mV)
+
+The block's share comes from the sign-off drop analysis and the project's
+drop check at the ADC pins, with ideal supplies at the M9 pin shapes. That
+analysis carries each memory at 1.5 mW on top of its view's clock energy and
+leakage, so the share is an estimate. The block draws 51.2 mW in the
+sustained workload at TT. The memories take about 1.65 mW each (an estimate,
+from the memory's typical view) and the ADC macro 10 mA. The SoC should hold
+the mesh pins near the lower-left corner within the smaller of its two
+allowances, since the ADC is fed from there.
 
 Clocks
 ------
@@ -27,55 +155,219 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Direction
-     - Use at the SoC
-   * - ``hclk``
-     - in
-     - AHB fabric clock, 400 MHz, asynchronous to the word clock
+     - Port
+     - Period
+     - Relation and use at the SoC
+   * - ``wclk``
+     - none, generated by the ADC macro
+     - 1.0 ns
+     - runs only while ADC_CTRL.EN is set and starts within 64 of its cycles
+       after that
    * - ``servo_clk``
-     - out
-     - word clock forwarded to the servo controller; the servo inputs are
-       timed against it with 450 ps of input delay
+     - out, left edge
+     - 1.0 ns
+     - ``wclk`` forwarded to the servo controller, which times the servo
+       inputs against it
    * - ``evt_clk``
-     - out
-     - word clock forwarded to the event consumer; ``evt_data`` and
-       ``evt_valid`` are launched on it and ``evt_ready`` is sampled on it,
-       500 ps budget each way
+     - out, top edge
+     - 1.0 ns
+     - ``wclk`` forwarded to the event consumer, which samples ``evt_data``
+       and ``evt_valid`` and launches ``evt_ready`` on it
+   * - ``hclk``
+     - in, top edge
+     - 2.5 ns
+     - AHB fabric clock, asynchronous to ``wclk``
    * - ``scan_clk``
-     - in
-     - 100 MHz scan shift clock, used while ``test_mode`` is high
+     - in, bottom edge
+     - 10 ns
+     - shift clock, drives both trees through the test muxes while
+       ``test_mode`` is high
 
-The word clock itself starts inside the block at the ADC macro, which runs it
-only while ADC_CTRL.EN is set. Both forwarded clocks stop with it.
+``servo_clk`` and ``evt_clk`` are copies of one clock and stop whenever the
+macro is disabled. Each is driven from a leaf of the word-clock tree near its
+port and leaves the block 43.7 ps (``servo_clk``) and 46.8 ps (``evt_clk``)
+after the mean clock arrival at the word-clock registers at SS, and 26.6 ps
+and 27.4 ps after it at FF. The SoC must treat ``hclk`` and the forwarded
+clocks as asynchronous to each other. In shift mode both forwarded ports carry
+``scan_clk``.
+
+The AHB budgets count from the mean arrival of ``hclk`` at the block's
+registers, 154.3 ps after the ``hclk`` pin at SS, 120.0 ps at TT and 101.9 ps
+at FF, with 4.1 ps of skew. The Liberty models include this latency in their
+arcs.
+
+Port budgets
+~~~~~~~~~~~~
+
+These are the interface budgets of the requirements and the margins that the
+block leaves against them. The figures are the worst slacks at the budgets in
+the final timing of run r06 (routed layout, extracted parasitics, 5% derates,
+the constraints' uncertainty), because the hand-off Liberty models of r06 had
+not been written when the table was filled. The setup and hold arcs of those
+models replace them once they are built from the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside the block
+     - Setup slack, SS (ps)
+     - Hold slack, SS / FF (ps)
+   * - servo inputs
+     - ``servo_*`` inputs (12 bits)
+     - ``servo_clk``
+     - input delay 450 ps
+     - +295.0
+     - +127.6 / +60.8
+   * - event stream, ready
+     - ``evt_ready``
+     - ``evt_clk``
+     - input delay 500 ps
+     - +77.3
+     - +124.4 / +56.6
+   * - event stream, data
+     - ``evt_data[31:0]``, ``evt_valid``
+     - ``evt_clk``
+     - output delay 500 ps
+     - +163.6
+     - +67.1 / +26.5
+   * - AHB inputs
+     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
+       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - ``hclk``
+     - input delay 1.1 ns
+     - +763.3
+     - +41.4 / +16.4
+   * - AHB outputs
+     - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - ``hclk``
+     - output delay 1.1 ns
+     - +887.7
+     - +212.8 / +99.7
+   * - scan, shift mode
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_clk``
+     - input and output delay 3.0 ns
+     - +1,661.5
+     - +182.6 / +69.0
+
+The minimum delay outside the block is 0 for every port. ``wresetn`` and
+``hresetn`` are asynchronous and pass reset synchronizers.
 
 Resets
 ------
 
-``hresetn`` and ``wresetn`` are asynchronous, active low, and synchronized
-inside. After ``hresetn`` rises, ``ahb_hreadyout`` stays low for three
-``hclk`` cycles; the interconnect must hold ``ahb_hready`` low with it. The
-word domain is also held in reset while the ADC macro is disabled, so a
-software sequence starts with writing ADC_CTRL.EN = 1 and waiting for
-STATUS.WRESET to read 0 (the macro's clock starts within 64 of its cycles).
+``hresetn`` and ``wresetn`` are asynchronous and active low. Each domain
+enters reset at once and leaves it three of its own clock edges after the
+pin rises. The word domain is also held in reset while the ADC macro is
+disabled (ADC_CTRL.EN = 0), except in test mode.
+
+After ``hresetn`` rises, ``ahb_hreadyout`` stays low for three ``hclk``
+cycles, and the interconnect must hold ``ahb_hready`` low with it. The first
+transfer can start in the cycle after ``ahb_hreadyout`` rises. After a word
+reset, STATUS.WRESET reads 1 for 24 to 56 ns after the reset is released, and
+an access to word-clock state (coefficients, EVT_DROP, records and maps) ends
+with ERROR while it does. The first such access can start once WRESET reads
+0.
+
+A reset of one domain alone leaves the other running. ``hresetn`` alone
+returns every fabric register to its reset value, which clears ADC_CTRL.EN,
+so the macro stops and the word domain enters reset too. ``wresetn`` alone
+resets the scanner, the event FIFO, the coefficients and EVT_DROP, drops
+``evt_valid`` at once, and ends an AHB access in flight with ERROR. The
+memories keep their contents in both cases. The outcome of each reset, and of
+a reset in the middle of a wedge update or a clear, is specified in the
+interface specification, section Resets.
 
 Test
 ----
 
-``test_mode`` must be static. With it high, ``scan_clk`` drives both clock
-trees through the muxes at the block's corner and the ADC macro is disabled.
-``scan_en`` selects shift; the eight chains run from ``scan_in[i]`` to
-``scan_out[i]`` and differ in length by at most one flip-flop. The two reset
-synchronizers are outside the chains.
+``test_mode`` is static: it is held high for a whole test session and low in
+operation, and both modes are timed with it as a constant. With it high,
+``scan_clk`` drives both clock trees through the test muxes at the block's
+corner, the ADC macro is disabled and its configuration pins are held at
+zero. ``scan_en`` high selects shift and opens every clock gate.
+
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In run r06 six
+chains hold 740 flip-flops and two hold 739, 5,918 in all, and each chain
+has one lockup latch where it passes from the word-clock tree to the
+fabric-clock tree. Falling-edge flip-flops stand at the head of their chains.
+The six flip-flops of the two reset synchronizers are the only ones outside
+the chains. The chain order of a layout is listed in ``scan_chains.txt``
+beside its final database (``build/pnr``), and the scan-shift simulation runs
+the final netlist through every chain.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the final database into
+``build/handoff/``, and ``make check_handoff`` runs their QA test: every
+netlist port is a LEF pin on its planned edge and layer, the supply pins lie
+on M8 and M9 only, the obstructions cover the outline on M1 to M7, each
+Liberty model loads at its own corner with every port timed against its
+clock, and each SDC loads alone and creates the project's clocks. ``make
+signoff`` runs the QA test after the sign-off command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``turda_dsc.gds``
+     - merged layout of the routed block, with the standard cells from the
+       kit's GDS
+   * - ``turda_dsc.lef``
+     - abstract: outline, signal pins, the ADC's analog pins, ``VDD`` and
+       ``VSS`` on the M8 and M9 mesh only, obstructions on M1 to M7
+   * - ``turda_dsc_ss.lib``, ``turda_dsc_tt.lib``, ``turda_dsc_ff.lib``
+     - timing models of the functional mode at SS, TT and FF, each written in
+       a session of its own corner, with the forwarded-clock and scan-port
+       arcs added from the layout's own timing
+   * - ``turda_dsc.v``
+     - netlist without the physical cells (taps, end caps, fill)
+   * - ``turda_dsc_physical.v``
+     - netlist with the physical cells and the supply connections
+   * - ``turda_dsc_ss.spef``, ``turda_dsc_tt.spef``, ``turda_dsc_ff.spef``
+     - parasitics, one file per corner
+   * - ``turda_dsc_func.sdc``, ``turda_dsc_shift.sdc``
+     - stand-alone constraints of each mode, with no sourced file and the
+       driving cell named without its library
+
+What the views leave out:
+
+* The memory has a typical view only. Timing through the memories at SS and
+  FF uses that view with 10% of derate each way, and the memory power is
+  taken from it, so both are estimates. No port path passes a memory, so the
+  port arcs of the models do not depend on it.
+* The kit has no layout for the memory or the ADC macro. Both stay empty
+  cells in the GDS, under their own names (``fakeram_256x64``,
+  ``turda_adc``), and must be replaced by their layouts when the SoC's GDS
+  is merged.
+* The ADC macro's views are the project's own LEF and Liberty, written from
+  the figures of the requirements (data valid 40 to 160 ps after its clock
+  pin, 2 fF configuration inputs, 10 mA from the core supply).
+* The kit has no antenna rules, so neither the router nor sign-off checked
+  antennas, and the abstract carries no antenna figures.
+* The flow has no LVS step of its own. LVS was run by the sign-off command on
+  the merged GDS. The kit has no LVS deck, so that check traces the GDS's
+  metal and vias to the cells' pins and extracts no device, and it compares
+  the memory and the ADC at their pins.
+* The kit has one set of extraction rules, so the three SPEF files hold the
+  same extraction, and only the cell delays differ between the models.
+* The models carry no power figures and no arcs for ``wresetn``,
+  ``test_mode`` and ``scan_en``.
 
 Software sequence
 -----------------
 
-1. Write ADC_CTRL.EN = 1 and ADC_CFG; poll STATUS until WRESET reads 0.
+1. Write ADC_CTRL.EN = 1 and ADC_CFG, then poll STATUS until WRESET reads 0.
 2. Optionally write CTRL.CLEAR = 1 and poll until CTRL.CLEAR reads 0.
 3. Write the settings (EQ_CFG, SYNC_OFFSET, seeds, target taps, thresholds,
    N_OFFSET) and the initial coefficients.
 4. Write CTRL with RUN = 1 and the wanted ADAPT, and poll STATUS.RUNNING.
-5. The scanner then measures every wedge that the servo controller starts;
-   events arrive on the event stream.
-6. Write CTRL.RUN = 0 and poll until STATUS.RUNNING reads 0; read the
+5. The scanner then measures every wedge that the servo controller starts,
+   and events arrive on the event stream.
+6. Write CTRL.RUN = 0 and poll until STATUS.RUNNING reads 0, then read the
    statistics records and defect maps.

@@ -177,8 +177,9 @@ Clocks
      - ``u_adc/clk``, selected while ``test_mode`` is low
      - 1.0 ns
    * - ``servo_clk``, ``evt_clk``
-     - ``wclk`` forwarded to the output port
-     - 1.0 ns
+     - ``wclk`` forwarded to the output port, or ``scan_clk`` while
+       ``test_mode`` is high
+     - 1.0 ns, 10 ns while ``test_mode`` is high
    * - ``hclk``
      - port ``hclk``, selected while ``test_mode`` is low
      - 2.5 ns

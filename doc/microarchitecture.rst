@@ -201,3 +201,161 @@ Signals between units
      - access, ahb
      - synchronized word reset level, and a one-cycle pulse for every word
        reset however short
+
+Clock tree
+----------
+
+The word clock leaves the ADC macro at its clock pin, on the macro's top edge
+at (18.2, 48.0) um. One root buffer carries it to the word-clock test mux,
+which the floorplan fences with the capture registers into the strip above the
+macro's halo, under the pin. The mux output feeds three clock gates of the
+same cell (ICGx2, SLVT), one for each enable. Each gate starts a subtree that
+the tree builder balances on its own, and every memory has a further gate at
+its clock pin. All tree cells are SLVT. The test enable of every gate is
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Units
+     - Sinks in run r06
+   * - ``u_clkrst.u_gate_free``
+     - tied high
+     - capture, class, event, stats, dmap, sram_port, shadow, word side of
+       access
+     - 2,163 flip-flops (186 on the falling edge), the 16 memory gates, 3
+       lockup latches, the ``servo_clk`` and ``evt_clk`` drivers
+   * - ``u_clkrst.u_gate_run``
+     - ``run_clk_en`` or word reset
+     - eq, target, error, corr
+     - 1,796 flip-flops, 3 lockup latches
+   * - ``u_clkrst.u_gate_lms``
+     - ``lms_active``, ``coef_wr`` or word reset
+     - lms
+     - 1,562 flip-flops, 2 lockup latches
+   * - ``u_sram_stat[i].u_mem.u_cg``, ``u_sram_dmap[i].u_mem.u_cg``
+     - the memory's chip enable, forced low by the word reset
+     - one memory each
+     - its clock pin, through one buffer
+
+``wclk_free`` never closes, and ``wclk_run`` and ``wclk_lms`` are open while
+the word reset is asserted, so the synchronous reset reaches every register
+behind them. The memory gates are closed in reset, because the asynchronous
+word reset forces the chip enables low.
+
+The three flip-flops of the word-reset synchronizer (``u_clkrst.u_wrst_sync``)
+are clocked from the mux output, ahead of the gates. The tree builder balances
+them with the other sinks, and every skew figure counts them. With the mux at
+the corner, the clock report of the tree stage gives all 5,540 sinks, these
+three included, a latency of 234.8 to 254.4 ps on placement estimates.
+
+Built against planned
+~~~~~~~~~~~~~~~~~~~~~
+
+The plan put the test mux and root buffer under the macro's clock pin, ran a
+trunk on M6 and M7 to the centroid of the sinks and placed one gate per
+enable at each branch tap. The mux and root buffer sit where the plan puts
+them, and the layout differs in two ways.
+
+Gates at the root. The RTL instantiates one gate per enable, and the tree
+builder keeps every gate as it is given (``-no_gate_clones``), so gates at the
+branch taps would need one instance per region and enable in the RTL. With the
+gates at the root every subtree still starts from a gate of the same size,
+which was the point of the planned structure (design review, R9). A closed
+gate also stops every buffer of its subtree, where gates at the taps would
+have left the trunk and branch buffers above them running. The free subtree
+does carry gated sinks, the 16 memory gates beside its 2,163 flip-flops, and
+the tree builder balances the memory clock pins with the registers. In run
+r06 they arrive 225.5 to 235.8 ps after the macro pin at SS, and the skew over
+all 5,540 sinks, memories included, is 26.9 ps, a third of the 80 ps limit.
+The RTL was therefore left with one gate per enable.
+
+Trunk layers. The clock nets that drive no register (the trunk and branch
+nets, 59 in the word and fabric trees of run r06) carry the trunk rule, double
+width and double spacing. The router gives these nets the clock layer range,
+M4 to M7, rather than M6 and M7 alone, and the leaf nets, which drive the
+registers, take the signal range, M2 to M7. The router still put most of the
+trunk on M6 and M7. Wire length of the clock nets of both trees in the routed
+DEF of run r06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Trunk nets (um)
+     - Leaf nets (um)
+   * - M2
+     - 15
+     - 1,895
+   * - M3
+     - 18
+     - 2,843
+   * - M4
+     - 129
+     - 1,442
+   * - M5
+     - 353
+     - 415
+   * - M6
+     - 1,557
+     - 235
+   * - M7
+     - 1,301
+     - 308
+   * - total
+     - 3,373 (85% on M6 and M7)
+     - 7,139
+
+The 258 leaf nets reach registers a few microns from their buffer, mostly on
+M2 and M3.
+
+Measured tree
+~~~~~~~~~~~~~
+
+Latency counts from the macro's clock pin to each register or memory clock
+pin at its active edge, on the late side, with the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - After the tree (placement estimate)
+     - Routed, SS
+     - Routed, FF
+   * - insertion delay
+     - 350 ps
+     - 240.7 ps
+     - 235.8 ps
+     - 151.7 ps
+   * - skew over all sinks
+     - 80 ps
+     - 27.6 ps
+     - 26.9 ps
+     - 21.4 ps
+   * - memory clock pins
+     -
+     - 232.8 to 240.7 ps
+     - 225.5 to 235.8 ps
+     - 143.2 to 151.0 ps
+   * - port registers, farthest from the mean
+     - 50 ps
+     - 8.3 ps
+     - 9.8 ps
+     - 8.4 ps
+   * - ``servo_clk``, ``evt_clk`` after the mean
+     -
+     - 53.9 ps, 53.4 ps
+     - 43.7 ps, 46.8 ps
+     - 26.6 ps, 27.4 ps
+
+Every figure in the table is from run r06, which was built before the mux was
+fenced at the corner. The placement estimates are the clock report of its
+tree stage, and the routed figures are the word-clock target script and the
+final timing with extracted parasitics. The worst clock-pin slew is 29.0 ps
+at TT, against 60 ps. The sign-off clocks check of r06, on its own
+extraction, passes with the port registers within 7.2 ps of the mean at SS and
+a worst clock-pin slew of 27.9 ps. The two trees use 292 SLVT buffers, 0.7% of
+the 40,506 cells.

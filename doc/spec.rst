@@ -90,24 +90,41 @@ Clocking
      - 60 ps, 8 ps
      - every scan flip-flop in shift mode
 
-The word clock starts at the ADC macro in the lower-left corner. It passes the
-word-clock test mux (an AO22 and an inverter, since the kit has no clock mux
-cell) and a trunk on M6 and M7 to the centroid of its sinks, then balanced
-branches to the equalizer tiles, the engine band and the two SRAM rows. The
-farthest sink is the clock pin of the far defect-map SRAM, about 300 um of
-wire from the macro pin. With SLVT tree cells the insertion budget at the slow
-corner is 40 ps for the mux, 60 ps for the trunk, 70 ps for the branches and
-120 ps below the taps, 290 ps against the limit of 350 ps. Skew is held to
-80 ps over all sinks, and registers on port paths lie within 50 ps of the
-mean arrival.
+The word clock starts at the ADC macro's clock pin, on the macro's top edge in
+the lower-left corner. A root buffer carries it to the word-clock test mux (an
+AO22 and an inverter, since the kit has no clock mux cell), which sits with
+the capture registers in the strip above the macro's halo, under the pin. The
+mux feeds three clock gates of the same cell. ``wclk_free`` has its enable
+tied high and reaches the engines, the SRAM port, the capture registers and
+the word side of the access unit, ``wclk_run`` follows the run and reaches the
+equalizer, target, error and correlator, and ``wclk_lms`` follows adaptation
+and coefficient writes. Each gate starts a balanced subtree of its own. Each
+SRAM has a further gate at its clock pin, enabled by its chip enable, and
+these 16 gates hang from the free subtree beside its registers. The three
+flip-flops of the word-reset synchronizer take the mux output ahead of the
+gates. The tree builder balances the memory clock pins and the synchronizer
+with the registers, and the skew is taken over all of them.
 
-Word-clock gates sit at the branch taps. ``wclk_run`` (equalizer, target,
-error, correlator) follows the run, ``wclk_lms`` follows adaptation and
-coefficient writes, and the free sinks hang from a gate of the same size whose
-enable is tied high, so that every subtree that the tree builder balances
-starts from a gate. Each SRAM has its own gate, enabled by its chip enable.
-Every gate is open while the word reset is asserted, so the synchronous reset
-reaches gated registers.
+``wclk_run`` and ``wclk_lms`` are open while the word reset is asserted, so
+the synchronous reset reaches the gated registers. The SRAM gates are closed
+in reset, because the word reset forces the chip enables low.
+
+The clock nets that drive no register (the trunk and the branches) carry a
+double-width, double-spacing rule, and the router keeps them on M4 to M7. The
+leaf nets, which drive the registers, take the signal range, M2 to M7. In run
+r06, 85% of the trunk wire lay on M6 and M7. The microarchitecture document,
+section Clock tree, describes the tree as built and why it differs from the
+plan's gates at the branch taps.
+
+The farthest sinks are the SRAM clock pins, each behind its gate and up to
+about 300 um of wire from the macro pin. With SLVT tree cells the insertion
+budget at the slow corner is 40 ps for the mux, 60 ps for the trunk, 70 ps for
+the branches and 120 ps below the taps, 290 ps against the limit of 350 ps.
+Skew is held to 80 ps over all sinks, and registers on port paths lie within
+50 ps of the mean arrival. Run r06 was built before the mux was fenced at the
+corner. Its routed tree takes 235.8 ps at SS to the latest SRAM clock pin,
+with 26.9 ps of skew over its 5,540 sinks and its port registers within
+9.8 ps of the mean. At FF it takes 151.7 ps with 21.4 ps of skew.
 
 ADC interface margins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -133,6 +150,98 @@ the setup check half a period less the wire: no falling-edge register is more
 than about 90 um from the pins it drives, about 130 ps of buffered wire at the
 slow corner against 500 ps less setup and uncertainty.
 
+Forwarded clocks
+~~~~~~~~~~~~~~~~
+
+The servo controller and the event consumer get the word clock back at
+``servo_clk`` and ``evt_clk``. Each port is driven by a buffer on a tap of the
+word-clock tree near the port, and each is a generated clock on its port, of
+``wclk`` in functional mode and of ``scan_clk`` through the word-clock test
+mux in shift mode. The servo inputs, ``evt_ready`` and the event outputs are
+timed against these clocks in both modes, with their functional budgets or the
+3 ns shift budget, and the clock ports carry no output delay. Because a
+forwarded clock shares the tree with the registers down to its tap, the hold
+slack of a port path depends only on how far the port lags the registers, and
+is the same in both modes.
+
+A later port clock gives the inputs more hold and the outputs more setup, and
+takes as much from the input setup and the output hold. Each tap is therefore
+chosen to bring its port a set delay after the registers' mean clock arrival
+at the slow corner, and the delay is set so that the worst margins on the two
+sides are equal, with the 30 ps setup and 8 ps hold uncertainty of the
+constraints.
+
+The figures below come from the routed layout of the previous run (r03,
+TAPS = 10) with its own parasitics, one corner a session. Its ports lag the
+mean by 40.2 ps (``servo_clk``) and 49.0 ps (``evt_clk``) at SS, and by
+24.3 ps and 29.9 ps at FF. The input paths carry hold cells, worth up to
+34 ps at FF on the servo inputs. Repair adds such cells wherever an input's
+hold is narrow, also at an earlier port clock, so the margins are taken as
+laid out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - Routed slack (ps)
+     - At an 18 ps lag (ps)
+   * - servo inputs
+     - setup, SS
+     - 287.2
+     - 309.4
+   * - servo inputs
+     - hold, SS
+     - 122.1
+     - 102.0
+   * - servo inputs
+     - hold, FF
+     - 53.8
+     - 41.5
+   * - ``evt_ready``
+     - setup, SS
+     - 90.0
+     - 121.0
+   * - ``evt_ready``
+     - hold, SS
+     - 117.8
+     - 89.8
+   * - ``evt_ready``
+     - hold, FF
+     - 61.5
+     - 44.4
+   * - event outputs
+     - setup, SS
+     - 263.7
+     - 235.7
+   * - event outputs
+     - hold, SS
+     - 67.1
+     - 98.1
+   * - event outputs
+     - hold, FF
+     - 22.4
+     - 41.3
+
+A change of *x* in a port's late arrival at SS moves a losing margin by *x*
+and a gaining one by 0.90 *x* (the early derate over the late one). At FF the
+same tap moves the port by 0.61 *x*, the ratio of the routed lags at the two
+corners. The two smallest margins are then the hold of the event outputs and
+of the servo inputs at FF, for a lag *d* at SS:
+
+* event outputs: 22.4 - 0.61 (d - 49.0) ps;
+* servo inputs: 53.8 + 0.55 (d - 40.2) ps.
+
+They are equal at d = 18 ps, with 41 ps each, and every setup margin then
+exceeds 120 ps, less what the hold cells that repair adds on the inputs take
+back. The event interface alone would be centred at 15 ps, and the
+servo interface, which has only inputs, would take a much later clock, so the
+event interface sets the delay for both ports. The flow aims on placement
+estimates, which read about 10 ps later than the routed layout (53.5 ps and
+55.5 ps there became 40.2 ps and 49.0 ps), so it aims at 28 ps with a
+tolerance of 5 ps. It takes the tap nearest that aim that is not later than
+the tolerance allows, and adds delay cells after a tap that is too early.
+
 Modes
 -----
 
@@ -150,7 +259,8 @@ Modes
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` through both test muxes
+     - ``scan_clk`` through both test muxes, and forwarded as ``servo_clk``
+       and ``evt_clk``
 
 Full scan uses eight chains whose lengths differ by at most one flip-flop,
 stitched by placement after global placement. Falling-edge flip-flops (the
@@ -166,27 +276,45 @@ Floorplan
    :header-rows: 1
 
    * - Item
-     - Area
-   * - standard cells, about 50,000
-     - about 7,000 um2 (scan flip-flops 0.45 um2)
+     - Planned area
+     - Built (run r06)
+   * - standard cells
+     - about 50,000 cells, about 7,000 um2 (scan flip-flops 0.45 um2)
+     - 36,886 cells at TAPS = 10, 5,216 um2 after synthesis, 5,949 um2 in the
+       final layout (40,506 cells)
    * - 16 x fakeram_256x64, 16.72 x 42 um
+     - 11,236 um2
      - 11,236 um2
    * - ADC macro, 30 x 48 um
      - 1,440 um2
-   * - total at 53% utilization
-     - about 37,000 um2 of core
+     - 1,440 um2
+   * - core at 53% utilization
+     - about 37,000 um2
+     - 35,060 um2
 
-A 3:2 outline of 37,000 um2 is about 236 x 157 um. Utilization counts the
-scan-inserted netlist's cells, the tap cells and the macros over the core at
-global placement, before the tree and repair add their buffers, and is held to
-53 +/- 1% there. The outline is measured and frozen at RTL freeze.
+The planned figure of about 50,000 cells was the first estimate of the
+requirements, which give the size as an estimate and TAPS (6 to 10) as its
+one parameter. The design is 36,886 cells at TAPS = 10 (36,903 instances with
+the 17 macros, synthesis of run r06), the largest setting accepted and about
+26% under that estimate. Nothing is padded to reach 50,000 and no function is
+cut (run r01 gives the count per unit). The cell ceiling of the locked
+sign-off limits (100,000) bounds that check and is not a target.
+
+A 3:2 outline of 37,000 um2 would have been about 236 x 157 um. The outline
+was instead measured from the synthesized netlist at RTL freeze and frozen at
+229.824 x 153.090 um (1.50 wide), with one free row at the top and the bottom
+of the core. Utilization counts the scan-inserted netlist's cells, the tap
+cells and the macros over the core at global placement, before the tree and
+repair add their buffers, and is held to 53 +/- 1% there. Run r06 has 53.44%
+at global placement and 53.69% in the final layout.
 
 * The ADC macro sits at (0, 0) to (30, 48), abutting the left and bottom
   edges, with a 6 um halo on its right and top edges. No M7 signal crosses it:
   an M7 routing blockage is added after the power grid, which keeps the grid's
   M7 landings and vias over the macro.
-* The word-clock test mux and root buffer sit above the halo, under the
-  macro's clock pin, and the capture registers along the macro's top edge.
+* The capture registers and the word-clock test mux are fenced into a strip
+  along the top of the macro's halo, (0, 54) to (36, 57) um, under the
+  macro's clock pin, so the word-clock tree starts at the corner.
 * The equalizer fills the bottom band right of the macro, as four FIR tiles
   with their coefficient units. The error unit sits at the centre of the four
   tiles, so its fan-out registers are equidistant.
@@ -196,7 +324,10 @@ global placement, before the tree and repair add their buffers, and is held to
   lower row next to the engines and the defect map above. They are unrotated,
   so their horizontal M4 supply stripes cross M5 straps, and their pins face a
   channel of about 5 um on their left. Two rows of 8 x 16.72 um plus 5 um
-  channels take about 174 x 84 um.
+  channels take about 174 x 84 um. In the layout the columns repeat every
+  21.6 um, a multiple of the M5 strap pitch, from x = 61.8 um to the right
+  edge, and the rows stand at y = 62.6 um and 110.2 um, about 168 x 90 um in
+  all.
 * The AHB slave, registers, word access and event FIFO take the upper left,
   under the top-edge ports. Events reach the FIFO through two pipeline
   registers.
@@ -231,6 +362,97 @@ the short M8 and M9 path to the corner provide. Analysis carries each SRAM at
 SRAM clocks are gated by their chip enables, so a memory draws about 1.6 mW
 in the analysis rather than about 4.3 mW with a free-running clock.
 
+Known risks
+-----------
+
+The requirements name three risks. The routed layout of run r06 (commit
+d42d86c) meets each of them, with the figures below. They come from the
+flow's final timing of that layout, with its extracted parasitics, the 5%
+derates and the constraints' uncertainty, and from the word-clock target
+script. The sign-off run of the same layout, which extracts its own
+parasitics, passes its slack and clocks checks in both modes at every corner.
+Its worst setup slack is +48.7 ps, on the path that the flow's timing puts
+at +41.9 ps, and it finds the registers on port paths within 7.2 ps of the
+mean arrival. Run r06 predates the fence that keeps the word-clock test mux at
+the corner.
+
+Clock from one corner
+~~~~~~~~~~~~~~~~~~~~~
+
+The word clock enters at the macro's clock pin at (18.2, 48.0) um. The SRAM
+rows reach from x = 61.8 um to the right edge, with the far column 195 um to
+the right of the pin and the upper row up to the top edge, and the AHB and
+event ports lie along the top edge, 105 um above the pin. The tree meets
+this with SLVT cells, with the test mux at the corner under the pin, and with
+one balanced subtree under each clock gate (section Clocking).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Run r06
+   * - insertion delay, SS / FF
+     - 350 ps
+     - 235.8 ps / 151.7 ps
+   * - skew over all 5,540 sinks, SS / FF
+     - 80 ps
+     - 26.9 ps / 21.4 ps
+   * - SRAM clock pins, SS
+     -
+     - 225.5 to 235.8 ps
+   * - port registers from the mean arrival, SS
+     - 50 ps
+     - 9.8 ps
+   * - worst port setup slack, SS
+     - 0
+     - +77.3 ps (``evt_ready``)
+   * - worst port hold slack, SS / FF
+     - 0
+     - +41.4 ps / +16.4 ps (AHB inputs)
+   * - SRAM pins, setup at SS (estimate)
+     - 0
+     - +120.5 ps
+   * - SRAM pins, hold at SS / FF (estimate)
+     - 0
+     - +189.7 ps / +59.9 ps
+
+The SRAM figures rest on the memory's typical-only view and are estimates.
+The figures of each interface are in the integration notes, section Port
+budgets.
+
+Adaptation loop
+~~~~~~~~~~~~~~~
+
+Each error sums the products of both readers in the partial-sum stage, and
+the fan-out stage puts one registered copy of the quantized errors beside each
+FIR tile, so that the fan-out to the 32 coefficients is a stage of its own.
+The loop keeps its delay of 6 cycles, and the two spare cycles are unused
+(``FANOUT_EXTRA`` = 0). Worst setup slack of its stages at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Worst setup slack
+   * - coefficients (``u_lms``) to products (``u_eq``)
+     - +47.0 ps
+   * - fan-out registers (``u_error``) to update terms (``u_lms``), 849
+       endpoints
+     - +53.0 ps
+   * - update terms to accumulators (``u_lms``)
+     - +41.9 ps, the worst path of the block
+
+Hold at the macro
+~~~~~~~~~~~~~~~~~
+
+The macro launches its samples 40 to 160 ps after its clock pin, while the
+capture registers see the tree. They capture on the falling edge (section
+ADC interface margins), where their clock arrives 230.8 ps after the pin at
+SS on the early side. Hold slack at the 24 capture registers is +389.9 ps at
+SS and +369.1 ps at FF, against at least 180 ps derived for any tree within
+the limit, and setup slack is +453.9 ps at SS.
+
 Timing targets
 --------------
 
@@ -253,3 +475,139 @@ Timing targets
      - at most 35% of cells
    * - static drop
      - 2% per rail, 1% at the macro supply pins
+
+Verification
+------------
+
+The testbench drives the block at its ports only. A reference model of the
+interface specification predicts every AHB response, register, coefficient,
+record, defect-map word and event, and the testbench compares each of them.
+Each run is one plusarg of the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``workload``
+     - two full wedges with defects and offsets and the event stream 70%
+       ready, with the throughput printed (2 samples per reader per cycle)
+   * - ``regs``
+     - reset values, every writable bit, unlisted offsets and sizes, the holes
+       of the map, coefficients, STATUS and the CTRL write rules
+   * - ``adapt``
+     - coefficients at run start after a word reset, then their trajectory
+       against the model
+   * - ``classify``
+     - windows, wedges, the offset run count, the 128-window limit, events,
+       drops and every target tap bit
+   * - ``records``
+     - record reads at every offset around a wedge-end update, out of order,
+       in INCR4 bursts and cut by word resets
+   * - ``wreset``
+     - word resets of 1, 2 and 5 ns at every half fabric cycle of a
+       coefficient write, each followed at once by another access, and a
+       reset in a run
+   * - ``handshake``
+     - a second word reset of 1, 2 or 5 ns, 0.5 to 95.5 ns after a first one
+       in 1 ns steps, with coefficient writes back to back from the first
+       fabric cycle after the first reset, then word-state accesses back to
+       back
+   * - ``hreset``
+     - ``hresetn`` alone in mid-traffic, with a transfer presented as
+       ``ahb_hreadyout`` rises
+   * - ``disable``
+     - the macro disabled in mid-traffic, its configuration pins static
+       while disabled, then a new scan
+   * - ``update_reset``
+     - word reset and macro disable during a wedge-end update
+   * - ``clear``
+     - clear, reads during a clear, clear against run and a clear cut by a
+       word reset
+
+The second reset of ``handshake`` lands on every phase of the first one's
+reset handshake (notice raised, answered, dropped, answer dropped, the seven
+settling cycles) and of the accesses that follow it. Each write of a step goes
+to a coefficient of its own, so a write that ends with ERROR but still reaches
+its accumulator shows in the read-back. A write in flight when the second reset
+arrives may end with OKAY only within four ``hclk`` cycles of the reset, and is
+then cleared by it.
+
+The testbench's AHB master drives noise on ``ahb_haddr``, ``ahb_hwrite`` and
+``ahb_hsize`` in IDLE cycles and on ``ahb_hwdata`` outside the data phase of a
+write, as AHB-Lite allows, so that the slave is seen to ignore them.
+
+Clock-gate rules
+~~~~~~~~~~~~~~~~
+
+Three rules of the clock gates change nothing at the ports, only the power or
+what the reset reaches. Watchers bound into every clock-gate cell and every
+SRAM check them:
+
+* The ``wclk_free``, ``wclk_run`` and ``wclk_lms`` gates pass every
+  word-clock edge while ``wresetn`` is low.
+* The ``wclk_run`` and ``wclk_lms`` gates pass no edge in the 24 word cycles
+  after STATUS.RUNNING has read 0 at the end of a run, with no coefficient
+  written then.
+* An SRAM's clock rises only while its chip enable is high.
+
+The sign-off testbench may not reach inside the block, so the watchers run in
+a second bench of the same testbench, listed as an extra bench in the sign-off
+configuration. It adds ``+gates`` to the runs ``adapt``, ``wreset`` and
+``disable`` and then also requires every watcher to be bound. It runs on the
+RTL only, because the gate-level simulation flattens the clock-gate cells. The
+sign-off mutant check counts this bench, but not at a release.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 in control logic. Before
+the noise on the idle bus and the gate watchers were added, the draw left
+seven survivors. The noise catches a changed case match in the write decode of
+ADC_CTRL.EN, which then took ``ahb_hwdata`` in every idle cycle after a write
+to ADC_CTRL. The gate watchers catch a ``wclk_lms`` gate left open between
+runs, an SRAM gate whose test enable is stuck high, and a ``wclk_run`` gate
+that is closed in the word reset and open between runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - Testbench alone
+     - With the gate bench
+   * - all
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90%)
+     - 30 of 30 (100%)
+   * - control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+
+In the control draw three further mutants are proved to change no output.
+The three survivors change no output either, whatever the inputs and the
+phase of the two clocks, but the proof does not finish in its time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test reaches it
+   * - the word side of the access handshake takes a request without having
+       seen it low since its reset (``u_access.req_armed`` stuck at 1)
+     - The fabric lowers its request no later than it answers the reset
+       notice, and raises none until seven ``hclk`` cycles after the answer
+       has fallen. Request and answer pass equal two-flop synchronizers, and
+       the word side becomes ready only the cycle after it sees the answer, so
+       it always sees the request low first. The flag is a second guard.
+   * - the word side becomes ready on an answer left high from an earlier
+       reset notice (``u_access.notice_armed`` ignored in ``word_ready``)
+     - That answer makes the word side ready only until it raises its notice
+       again, about three word cycles after the answer falls, while the
+       fabric keeps its reset view for seven ``hclk`` cycles after the answer
+       falls and raises no request in that time.
+   * - the classifier's open-wedge flag is not reset (``u_class.wedge_open``)
+     - The word reset lasts at least three word-clock edges. The run flags
+       that hold the flag are reset at the first edge, and the flag clears at
+       the second.
