@@ -1,16 +1,16 @@
 name,figure,value
-turda_dsc,bench_cycles,36809
+turda_dsc,bench_cycles,36834
 turda_dsc,bench_samples_per_cycle,2
-turda_dsc,cell_area_um2,5998.12
+turda_dsc,cell_area_um2,5999.76
 turda_dsc,core_area_um2,35059.7
 turda_dsc,die_area_um2,35183.8
 turda_dsc,excepted_endpoints,656
 turda_dsc,exceptions,13
-turda_dsc,hold_slack_ns,0.006007
+turda_dsc,hold_slack_ns,0.002862
 turda_dsc,max_delays_ns,1
 turda_dsc,period_ns,2.5
-turda_dsc,power_mw,51.4431
-turda_dsc,setup_slack_ns,0.035414
-turda_dsc,synth_cells,36964
-turda_dsc,timed_endpoints,26207
-turda_dsc,wire_length_um,377846
+turda_dsc,power_mw,51.5046
+turda_dsc,setup_slack_ns,0.035062
+turda_dsc,synth_cells,36886
+turda_dsc,timed_endpoints,26205
+turda_dsc,wire_length_um,379655
