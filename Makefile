@@ -53,7 +53,7 @@ export DSC_ADC_LIB_FAST := $(abspath $(ADC_LIB_FAST))
 export DSC_PNR_DIR := $(abspath $(PNR_DIR))
 export DSC_THREADS := $(PNR_THREADS)
 
-.PHONY: tools views check_views model synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
+.PHONY: tools views check_views model picture synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
 
 tools:
 	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
@@ -235,6 +235,11 @@ views:
 
 model:
 	tests/run_adapt_model.sh
+
+# the small picture of the final layout that the README shows
+picture: $(FINAL_DB)
+	QT_QPA_PLATFORM=offscreen DSC_PICTURE_DEF=$(PNR_DIR)/6_final.def DSC_PICTURE_PNG=doc/layout.png DSC_PICTURE_WIDTH=640 \
+	  openroad -exit -no_init -threads $(PNR_THREADS) flow/picture.tcl
 
 # targets that the sign-off command does not measure
 SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)

@@ -12,5 +12,5 @@ read_lef $adc_lef
 read_def $def_file
 
 # supply straps hide the cells, so only the macros, cells and pins are drawn
-save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width [setting_from_env DSC_PICTURE_WIDTH 1600] -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $image_file
