@@ -24,15 +24,18 @@ if {$mode eq "func"} {
   write_timing_model -library_name ${design}_$tag -cell_name $design $work_dir/${design}_${tag}_func.lib
 }
 
-# Arcs that write_timing_model leaves out: ports timed against the forwarded word clocks,
-# which leave the block at output ports, and the scan ports, taken from the shift mode. Each
-# is found from the slack of a path that starts or ends at the clock's port with no delay
-# outside, so that clock latency, on-chip variation and the common clock path count as at
-# sign-off. The uncertainty is the SoC's own and stays out. wresetn is asynchronous, and
-# test_mode and scan_en are held in each mode, so they get no arc.
+# Port arcs, each found from the slack of a path that starts or ends at the clock's port with
+# no delay outside, so that clock latency, on-chip variation and the common clock path count
+# as at sign-off. They stand in place of every port arc of write_timing_model, which leaves
+# the derates out of its clock-to-output arcs and gives no arc to ports timed against the
+# forwarded word clocks, which leave the block at output ports. The scan ports are taken from
+# the shift mode. The uncertainty is the SoC's own and stays out. wresetn is asynchronous,
+# and test_mode and scan_en are held in each mode, so they get no arc.
 set port_clocks [dict create \
   func {servo_clk {servo_wedge_start servo_wedge_num[*] servo_sector_sync servo_read_gate}
-        evt_clk {evt_ready evt_data[*] evt_valid}} \
+        evt_clk {evt_ready evt_data[*] evt_valid}
+        hclk {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
+              ahb_hreadyout ahb_hrdata[*] ahb_hresp hresetn}} \
   shift {scan_clk {scan_in[*] scan_out[*]}}]
 set transitions {5 10 20 40 80 160}
 set loads {1 5 10 20 40 80}
@@ -43,15 +46,18 @@ foreach pin [all_registers -fall_clock [all_clocks] -edge_triggered -clock_pins]
   dict set falling_pins [get_full_name $pin] 1
 }
 
+# The constraints bound the release of hresetn without clock latency, which no arc can carry.
+# Its arc is the recovery check against hclk with the latency, as write_timing_model gave it.
+if {$mode eq "func"} {
+  unset_path_exceptions -setup -from [get_ports hresetn]
+}
+
 proc worst_path {args} {
   set worst ""
   foreach path [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
     if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
       set worst $path
     }
-  }
-  if {$worst eq ""} {
-    utl::error FLW 3 "no timed path for find_timing_paths $args"
   }
   return $worst
 }
@@ -66,9 +72,15 @@ proc register_edge {pin port} {
   return $edge
 }
 
-proc table {name template values} {
-  format "%s(%s) {\n          values(\"%s\");\n        }" $name $template \
-    [join [lmap value $values {format %.2f $value}] ,]
+proc table {name template values rows columns} {
+  if {[llength $values] != $rows * $columns} {
+    utl::error FLW 3 "$name has [llength $values] values where the sweep gives [expr {$rows * $columns}]"
+  }
+  set lines {}
+  for {set at 0} {$at < [llength $values]} {incr at $columns} {
+    lappend lines [join [lmap value [lrange $values $at [expr {$at + $columns - 1}]] {format %.2f $value}] ,]
+  }
+  format "%s(%s) {\n          values(\"%s\");\n        }" $name $template [join $lines "\", \\\n                 \""]
 }
 
 set port_edges {}
@@ -76,10 +88,25 @@ set arcs {}
 dict for {clock patterns} [dict get $port_clocks $mode] {
   set period [get_property [get_clocks $clock] period]
   set fall [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 1]]
+  # every listed port loses the arcs of write_timing_model, and one that no path reaches has none
   set inputs {}
   set outputs {}
   foreach port [get_ports $patterns] {
     lappend [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}] $port
+    dict lappend arcs [get_full_name $port]
+  }
+
+  # A clock that enters at an input port, unlike a forwarded one, arrives with the SoC's slew,
+  # so its setup, hold and delay tables take the clock transition as their first index. The
+  # output transition depends on the load alone.
+  set source [get_property [get_clocks $clock] sources]
+  if {[get_property $source is_port] && [get_property $source direction] eq "input"} {
+    set clock_port [get_ports [get_full_name $source]]
+    set clock_transitions $transitions
+    set prefix clock_
+  } else {
+    set clock_transitions {{}}
+    set prefix ""
   }
 
   # Setup and hold against the clock port, by the slew at the data port. Data leaves the SoC
@@ -87,26 +114,42 @@ dict for {clock patterns} [dict get $port_clocks $mode] {
   if {[llength $inputs] > 0} {
     set_input_delay -clock $clock 0 $inputs
     array unset checks
-    foreach transition $transitions {
-      set_input_transition $transition $inputs
-      foreach port $inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-          set path [worst_path -${edge}_from $port -path_delay max]
-          set capture [expr {[register_edge [get_property $path endpoint_clock_pin] $name] eq "falling" ? $fall : $period}]
-          lappend checks($name,setup,$edge) [expr {$capture - [get_property $path slack]}]
-          set path [worst_path -${edge}_from $port -path_delay min]
-          register_edge [get_property $path endpoint_clock_pin] $name
-          lappend checks($name,hold,$edge) [expr {$period - $capture - [get_property $path slack]}]
+    foreach clock_transition $clock_transitions {
+      if {$clock_transition ne ""} {
+        set_input_transition $clock_transition $clock_port
+      }
+      foreach transition $transitions {
+        set_input_transition $transition $inputs
+        foreach port $inputs {
+          set name [get_full_name $port]
+          foreach edge {rise fall} {
+            set path [worst_path -${edge}_from $port -path_delay max]
+            if {$path ne ""} {
+              set capture [expr {[register_edge [get_property $path endpoint_clock_pin] $name] eq "falling" ? $fall : $period}]
+              lappend checks($name,setup,$edge) [expr {$capture - [get_property $path slack]}]
+            }
+            set path [worst_path -${edge}_from $port -path_delay min]
+            if {$path ne ""} {
+              set capture [expr {[register_edge [get_property $path endpoint_clock_pin] $name] eq "falling" ? $fall : $period}]
+              lappend checks($name,hold,$edge) [expr {$period - $capture - [get_property $path slack]}]
+            }
+          }
         }
       }
     }
     foreach port [lmap port $inputs {get_full_name $port}] {
       foreach check {setup hold} {
-        dict lappend arcs $port [format "      timing() {\n        related_pin : \"%s\";\n        timing_type : %s_%s;\n        %s\n        %s\n      }" \
-          $clock $check [dict get $port_edges $port] \
-          [table rise_constraint port_transition $checks($port,$check,rise)] \
-          [table fall_constraint port_transition $checks($port,$check,fall)]]
+        set tables {}
+        foreach edge {rise fall} {
+          if {[info exists checks($port,$check,$edge)]} {
+            lappend tables [table ${edge}_constraint ${prefix}port_transition $checks($port,$check,$edge) \
+              [llength $clock_transitions] [llength $transitions]]
+          }
+        }
+        if {[llength $tables] > 0} {
+          dict lappend arcs $port [format "      timing() {\n        related_pin : \"%s\";\n        timing_type : %s_%s;\n        %s\n      }" \
+            $clock $check [dict get $port_edges $port] [join $tables "\n        "]]
+        }
       }
     }
   }
@@ -116,31 +159,64 @@ dict for {clock patterns} [dict get $port_clocks $mode] {
   if {[llength $outputs] > 0} {
     set_output_delay -clock $clock 0 $outputs
     array unset delays
-    foreach load $loads {
-      set_load $load $outputs
-      foreach port $outputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-          set path [worst_path -${edge}_to $port -path_delay max]
-          set launch [expr {[register_edge [get_property $path startpoint] $name] eq "falling" ? $fall : 0.0}]
-          lappend delays($name,late,$edge) [expr {$period - [get_property $path slack] - $launch}]
-          lappend delays($name,late,${edge}_slew) [get_property $port slew_max_$edge]
-          set path [worst_path -${edge}_to $port -path_delay min]
-          register_edge [get_property $path startpoint] $name
-          lappend delays($name,early,$edge) [expr {[get_property $path slack] - $launch}]
-          lappend delays($name,early,${edge}_slew) [get_property $port slew_min_$edge]
+
+    # The SoC adds the pin's capacitance, which is the block's own load on the port net, to
+    # the load that it looks up, so each load index counts it and the port gets the rest.
+    set_load 0 $outputs
+    set own_loads {}
+    foreach port $outputs {
+      set own_load [get_property [get_nets -of_objects $port] capacitance]
+      if {$own_load >= [lindex $loads 0]} {
+        utl::error FLW 8 "[get_full_name $port] has $own_load fF of its own, over the first load index"
+      }
+      dict set own_loads [get_full_name $port] $own_load
+    }
+    foreach clock_transition $clock_transitions {
+      if {$clock_transition ne ""} {
+        set_input_transition $clock_transition $clock_port
+      }
+      foreach load $loads {
+        foreach port $outputs {
+          set_load [expr {$load - [dict get $own_loads [get_full_name $port]]}] $port
+        }
+        foreach port $outputs {
+          set name [get_full_name $port]
+          foreach edge {rise fall} {
+            set path [worst_path -${edge}_to $port -path_delay max]
+            if {$path ne ""} {
+              set launch [expr {[register_edge [get_property $path startpoint] $name] eq "falling" ? $fall : 0.0}]
+              lappend delays($name,late,$edge) [expr {$period - [get_property $path slack] - $launch}]
+              if {$clock_transition eq [lindex $clock_transitions 0]} {
+                lappend delays($name,late,${edge}_slew) [get_property $port slew_max_$edge]
+              }
+            }
+            set path [worst_path -${edge}_to $port -path_delay min]
+            if {$path ne ""} {
+              set launch [expr {[register_edge [get_property $path startpoint] $name] eq "falling" ? $fall : 0.0}]
+              lappend delays($name,early,$edge) [expr {[get_property $path slack] - $launch}]
+              if {$clock_transition eq [lindex $clock_transitions 0]} {
+                lappend delays($name,early,${edge}_slew) [get_property $port slew_min_$edge]
+              }
+            }
+          }
         }
       }
     }
     # the early times go into a group with an sdf_cond, as write_timing_model writes them
     foreach port [lmap port $outputs {get_full_name $port}] {
       foreach side {late early} condition [list "" "\n        sdf_cond : \"1'b1\";"] {
-        dict lappend arcs $port [format "      timing() {\n        related_pin : \"%s\";\n        timing_type : %s_edge;%s\n        %s\n        %s\n        %s\n        %s\n      }" \
-          $clock [dict get $port_edges $port] $condition \
-          [table cell_rise port_load $delays($port,$side,rise)] \
-          [table rise_transition port_load $delays($port,$side,rise_slew)] \
-          [table cell_fall port_load $delays($port,$side,fall)] \
-          [table fall_transition port_load $delays($port,$side,fall_slew)]]
+        set tables {}
+        foreach edge {rise fall} {
+          if {[info exists delays($port,$side,$edge)]} {
+            lappend tables [table cell_$edge ${prefix}port_load $delays($port,$side,$edge) \
+                [llength $clock_transitions] [llength $loads]] \
+              [table ${edge}_transition port_load $delays($port,$side,${edge}_slew) 1 [llength $loads]]
+          }
+        }
+        if {[llength $tables] > 0} {
+          dict lappend arcs $port [format "      timing() {\n        related_pin : \"%s\";\n        timing_type : %s_edge;%s\n        %s\n      }" \
+            $clock [dict get $port_edges $port] $condition [join $tables "\n        "]]
+        }
       }
     }
   }
@@ -193,7 +269,7 @@ if {$mode eq "func"} {
       set body [string replace $body [string last \n $body $at] [group_end $body $at]]
     }
     set closing [string last \n $body]
-    set body [string replace $body $closing $closing "\n[join $groups \n]\n"]
+    set body [string replace $body $closing $closing [join [concat {{}} $groups {{}}] \n]]
     set liberty [string replace $liberty $start $end $body]
   }
   foreach clock [dict keys [dict get $port_clocks shift]] {
@@ -207,8 +283,32 @@ if {$mode eq "func"} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   regsub {\n    area : [^;]*;} $liberty [format "\n    area : %.3f;" [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]] liberty
-  set templates [format "  lu_table_template(port_transition) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"%s\");\n  }\n  lu_table_template(port_load) {\n    variable_1 : total_output_net_capacitance;\n    index_1(\"%s\");\n  }\n" \
-    [join $transitions ,] [join $loads ,]]
+
+  # the templates of the replaced arcs go, and those of the arcs found here come in
+  foreach {definition name} [regexp -all -inline {\n  lu_table_template\((\w+)\) \{[^\}]*\}} $liberty] {
+    if {[regexp -all "\\($name\\)" $liberty] == 1} {
+      set liberty [string map [list $definition ""] $liberty]
+    }
+  }
+  set templates ""
+  foreach {name variables indices} [list \
+      port_transition constrained_pin_transition [list $transitions] \
+      port_load total_output_net_capacitance [list $loads] \
+      clock_port_transition {related_pin_transition constrained_pin_transition} [list $transitions $transitions] \
+      clock_port_load {input_net_transition total_output_net_capacitance} [list $transitions $loads]] {
+    append templates "  lu_table_template($name) \{\n"
+    foreach variable $variables number {1 2} {
+      if {$variable ne ""} {
+        append templates "    variable_$number : $variable;\n"
+      }
+    }
+    foreach index $indices number {1 2} {
+      if {$index ne ""} {
+        append templates "    index_${number}(\"[join $index ,]\");\n"
+      }
+    }
+    append templates "  \}\n"
+  }
   set at [string first "  cell (\"$design\")" $liberty]
   if {$at < 0} {
     utl::error FLW 7 "the model has no cell $design"

@@ -69,6 +69,22 @@ proc port_clock {port} {
   return [list {} unplanned]
 }
 
+# index of the brace that closes the group opened after start
+proc group_end {text start} {
+  set depth 0
+  for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+    switch -- [string index $text $index] {
+      "\{" { incr depth }
+      "\}" {
+        if {[incr depth -1] == 0} {
+          return $index
+        }
+      }
+    }
+  }
+  error "unbalanced group at $start"
+}
+
 proc microns {value} {
   expr {double($value) / $::dbu}
 }
@@ -357,6 +373,24 @@ proc main {} {
       }
     }
     check {$wrong == 0} "$tag model has every port with arcs to its clock ([dict size $pins] pins, [llength [$cell timing_arc_sets]] arc sets)"
+
+    # The hand-off writes every port arc from the layout's own timing, on templates of its own.
+    # A table on any other template comes from write_timing_model, whose clock-to-output arcs
+    # leave out the derates.
+    set foreign {}
+    dict for {port direction} $ports {
+      set start [string first "pin(\"$port\") \{" $text]
+      if {[lindex [port_clock $port] 1] ni {data reset} || $start < 0} {
+        continue
+      }
+      foreach {-> template} [regexp -all -inline {\w+\((\w+)\) \{\s*values} [string range $text $start [group_end $text $start]]] {
+        if {$template ni {port_transition port_load clock_port_transition clock_port_load}} {
+          dict set foreign $port 1
+        }
+      }
+    }
+    check {[dict size $foreign] == 0} \
+      "$tag model has every port arc from the layout's timing[expr {[dict size $foreign] ? ", except on [dict size $foreign] ports ([lrange [dict keys $foreign] 0 3] ...)" : ""}]"
   }
   lassign $slowest ss tt ff
   check {$ss > $tt && $tt > $ff && $ff > 0} "the longest output delay falls from ss to ff ([join $slowest {, }] ps)"
