@@ -199,62 +199,136 @@ arcs.
 Port budgets
 ~~~~~~~~~~~~
 
-These are the interface budgets of the requirements and the margins that the
-block leaves against them. The figures are the worst slacks at the budgets in
-the final timing of run r06 (routed layout, extracted parasitics, 5% derates,
-the constraints' uncertainty), because the hand-off Liberty models of r06 had
-not been written when the table was filled. The setup and hold arcs of those
-models replace them once they are built from the same layout.
+The table gives what each interface asks of the SoC at the block's pins, and
+the margin that the block leaves against the interface budget of the
+requirements. The figures are read from the SS and FF timing models of run r09
+(``turda_dsc_ss.lib`` and ``turda_dsc_ff.lib`` of the hand-off). Their arcs
+count from the clock pins and include the clock latency inside the block and
+the 5% derates, so the SoC must not derate the block's cell again. They leave
+out the clock uncertainty, which belongs to the SoC. The figures were read as
+follows:
+
+* Setup and hold requirements are the constraint values at a port transition
+  of 20 ps, the largest over the interface's pins and over rising and falling
+  data. A negative hold requirement allows the data to change that long
+  before the clock edge.
+* Clock-to-output times are the late and early delays at a load of 10 fF,
+  the latest and the earliest over the pins and both edges. The early times
+  are the timing groups with ``sdf_cond : "1'b1"``.
+* The ``hclk`` arcs are also indexed by the clock transition. They are read
+  at the index nearest the slew at the ``hclk`` pin in the final timing,
+  which is 20 ps at SS and 10 ps at FF, since the ``BUFx4_ASAP7_75t_R``
+  driver gives that pin 19.2 ps and 9.8 ps. The servo and event arcs count
+  from the forwarded clocks and have one index only.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Ports
      - Clock
      - Budget outside the block
-     - Setup slack, SS (ps)
-     - Hold slack, SS / FF (ps)
-   * - servo inputs
-     - ``servo_*`` inputs (12 bits)
+     - Setup requirement or late clock to output, SS (ps)
+     - Hold requirement or early clock to output, SS / FF (ps)
+     - Setup margin, SS (ps)
+     - Hold margin, SS / FF (ps)
+   * - servo inputs (``servo_wedge_start``, ``servo_wedge_num[8:0]``,
+       ``servo_sector_sync``, ``servo_read_gate``)
      - ``servo_clk``
      - input delay 450 ps
-     - +295.0
-     - +127.6 / +60.8
-   * - event stream, ready
-     - ``evt_ready``
+     - 235.5
+     - -156.3 / -69.1
+     - +284.5
+     - +148.3 / +61.1
+   * - event stream, ready (``evt_ready``)
      - ``evt_clk``
      - input delay 500 ps
-     - +77.3
-     - +124.4 / +56.6
-   * - event stream, data
-     - ``evt_data[31:0]``, ``evt_valid``
+     - 436.7
+     - -150.2 / -79.0
+     - +33.3
+     - +142.2 / +71.0
+   * - event stream, data (``evt_data[31:0]``, ``evt_valid``)
      - ``evt_clk``
      - output delay 500 ps
-     - +163.6
-     - +67.1 / +26.5
-   * - AHB inputs
-     - ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,
-       ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``
+     - 319.9
+     - 91.3 / 46.2
+     - +150.1
+     - +83.3 / +38.2
+   * - AHB inputs (``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hwdata``, ``ahb_hready``)
      - ``hclk``
      - input delay 1.1 ns
-     - +763.3
-     - +41.4 / +16.4
-   * - AHB outputs
-     - ``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``
+     - 471.4
+     - 64.2 / 54.7
+     - +716.5
+     - +57.7 / +24.0
+   * - AHB outputs (``ahb_hreadyout``, ``ahb_hrdata``, ``ahb_hresp``)
      - ``hclk``
      - output delay 1.1 ns
-     - +887.7
-     - +212.8 / +99.7
-   * - scan, shift mode
-     - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - ``scan_clk``
-     - input and output delay 3.0 ns
-     - +1,661.5
-     - +182.6 / +69.0
+     - 624.7
+     - 334.8 / 185.9
+     - +845.2
+     - +174.7 / +77.4
+   * - ``hresetn``
+     - ``hclk``
+     - none, asynchronous
+     - 1.8
+     - no hold check
+     - +868.3
+     - none
 
-The minimum delay outside the block is 0 for every port. ``wresetn`` and
-``hresetn`` are asynchronous and pass reset synchronizers.
+The margins follow from the budgets, with S the setup requirement, H the hold
+requirement, C the late and E the early clock-to-output time, the
+uncertainties of the constraints (30 ps setup on the forwarded clocks, 60 ps
+setup on ``hclk``, 8 ps hold on both) and a minimum delay of 0 outside the
+block for every port:
+
+* A servo input that arrives 450 ps after ``servo_clk`` meets setup when
+  ``450 + S + 30 <= 1000``, so the setup margin is ``1000 - 30 - 450 - S``.
+  With a minimum delay of 0 it can change right at the edge, where it must
+  stay until ``H + 8``, so the hold margin is ``0 - H - 8``.
+* ``evt_ready`` is taken the same way with its 500 ps budget, so its margins
+  are ``1000 - 30 - 500 - S`` and ``0 - H - 8``.
+* The event consumer needs the data 500 ps before its next ``evt_clk`` edge,
+  so the setup margin of the event outputs is ``1000 - 30 - 500 - C``. The
+  data must stay until 8 ps after the edge, so the hold margin is
+  ``E - 0 - 8``.
+* The AHB budgets count from the register nearest the mean ``hclk`` arrival
+  at the block's registers, which is L after the pin, so an AHB input
+  arrives at ``L + 1100`` and the setup margin is ``2500 - 60 - 1100 - L - S``.
+  With its minimum delay it may change at L, so the hold margin is
+  ``L - H - 8``.
+* The SoC captures an AHB output at ``L + 2500`` and needs it 1100 ps before
+  that, so the setup margin is ``2500 - 60 - 1100 + L - C``. It must hold
+  past ``L + 8``, so the hold margin is ``E - L - 8``.
+* The release of ``hresetn`` is asynchronous, and the constraints bound its
+  path to the first synchronizer stage at 1000 ps without clock latency.
+  The model's setup counts from the ``hclk`` pin, so that path and the
+  recovery time take ``L + S`` and the margin is ``1000 - L - S``.
+
+L is the latency from the ``hclk`` pin to that register, taken from a timing
+session on the final layout of r09 at the clock transition of the tables and
+without the driver's delay. The late value (152.1 ps at SS, 100.5 ps at FF) is
+used for the input setup and the output hold, and the early value (129.9 ps at
+SS, 86.7 ps at FF) for the input hold, the output setup and ``hresetn``.
+
+The same session, with every input at a transition of 20 ps and the ``hclk``
+slew at the index of the tables, gives slacks within 0.3 ps of every margin
+above. The worst event output, for example, is
+``evt_valid`` from the word reset synchronizer, and the SS setup report of the
+final timing gives it 150.1 ps of slack, as the table does.
+
+The final timing also credits the clock path that an AHB output register
+shares with the register that the budgets count from, which the models cannot
+carry, so it leaves the AHB outputs a little more: 857.2 ps of setup margin at
+SS and 186.7 ps and 85.1 ps of hold margin at SS and FF.
+
+The sign-off timing of r09 uses its own extraction and the port driver, and
+its slacks differ from the table by up to 9 ps. The smallest of them is the
+AHB input hold at FF, 18.2 ps against 24.0 ps in the table.
+
+``ahb_htrans[0]`` and ``ahb_hwdata[31]`` drive no logic in the netlist, so
+the models give them no arc. ``wresetn``, like ``hresetn``, is asynchronous
+and passes a reset synchronizer, and the models give it no arc.
 
 Resets
 ------

@@ -90,3 +90,39 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0
      - 53.8%, 35,184 um2 die
+   * - r06, packed arrays, whole sign-off
+     - d42d86c
+     - sign-off (FAIL: rtl pending row, electrical, record)
+     - +48.7
+     - 0
+     - +34.2 / +11.7; shift +6.0
+     - 1 edge
+     - 0
+     - 40,506 cells, 53.7%
+   * - r07, forwarded clocks at aim 28 ps
+     - 5ee3f14 (rebuild from one placement)
+     - routed, extracted
+     - +37.2
+     - 0
+     - event outputs' hold at FF +38.8
+     - not recorded
+     - 0
+     - not recorded
+   * - r08, mux at the corner, whole sign-off
+     - a63d43c
+     - sign-off (FAIL: electrical, stopped before rtl)
+     - +27.0 (flow)
+     - 0
+     - +32.7 / +12.3; shift +1.1 (flow)
+     - not kept
+     - 0
+     - 53.8%
+   * - r09, scan ports in electrical repair, whole sign-off
+     - 085a34d
+     - sign-off (PASS)
+     - +35.1
+     - 0
+     - +31.1 / +11.4; shift +2.9
+     - 3 edges
+     - 0
+     - 40,889 cells, 53.84%, 35,184 um2 die

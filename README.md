@@ -10,46 +10,55 @@ event stream; per-wedge statistics and a defect map are kept in sixteen
 256x64 SRAMs and read out over an AHB-Lite slave on the 400 MHz fabric clock.
 The block is flat in ASAP7, with the ADC macro at its lower-left corner.
 
-![placed layout](doc/layout.png)
+![routed layout of run r09](doc/layout.png)
 
 ## Status
 
-The RTL is frozen, with TAPS = 10 and the outline 229.824 x 153.090 um
-(35,184 um2), which gives 53.5% utilization at global placement. The design
-is **not signed off**. The last whole sign-off run (r05) passed 28 checks,
-DRC, LVS, timing in both modes at every corner, power and drop among them,
-and failed one: `rtl`, where 92 registers fed by three multi-dimensional
-arrays cannot be paired by name with the RTL. That item stands in
-`signoff/pending` with its cause; the project's own equivalence check proves
-the placed netlist equal to the RTL. Every target script of the project
-passes on the same layout. Figures below come from the layout built at
-commit e77e2cc and the runs r03 to r05 on it; the records are in `runs/`.
+The RTL is frozen at TAPS = 10, inside the outline frozen at RTL freeze,
+229.824 x 153.090 um (35,184 um2), with 53.44% utilization at global
+placement. The whole sign-off run r09, on the layout built from commit
+085a34d, gave **SIGNOFF PASS** (29 checks passed, none failed), and every
+script of the project's own passed on the same layout. `signoff/pending` is
+empty. Figures below come from r09 unless a row names another run; the
+records are in `runs/`.
 
-Also open: the clock trunk is not confined to M6 and M7, the word-clock gates
-are one per enable rather than one per branch tap (skew is 28 ps regardless),
-and the floorplan check reads placed layouts only.
+Known weaknesses, none of which fails a target:
+
+- The forwarded clocks lag the registers' mean by 37.8 and 39.0 ps at SS
+  where 18 ps was derived, because one delay cell (about 25 ps) overshoots
+  the +/- 5 ps window. Their interface margins stay positive.
+- Shift-mode hold at FF is +2.9 ps, the thinnest figure of the run.
+- Three mutants survive every test (control draw 85%); the specification
+  gives the reason for each.
+- Placement leaves the upper-left corner and part of the bottom band
+  empty at a target density of 0.55.
+- Every SRAM timing and power figure rests on the memory's typical-only
+  view and is an estimate.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 2 samples per reader per cycle | 2.0 | bench workload, r05 |
+| throughput | 2 samples per reader per cycle | 2.0 | r09, bench workload |
 | adaptation delay | at most 8 cycles | 6 | bench trajectory check |
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.4 ps (func), +1.67 ns (shift) | r04, r05 |
-| hold, SS and FF | 0 | +30.5 / +10.6 ps (func), +11.8 / +6.0 ps (shift) | r04, r05 |
-| word-clock insertion delay | 350 ps | 244 ps (SS), 157 ps (FF) | word-clock script on r03 |
-| word-clock skew | 80 ps | 28.1 ps (SS), 20.9 ps (FF) | word-clock script on r03 |
-| port registers from the mean arrival | 30 ps | 16.2 ps | r04, r05 |
-| SLVT share | 35% of cells | 11.3% | r03 |
-| static drop per rail | 2% | 0.49% (3.4 mV) | r04, r05 |
-| static drop at the ADC supply pins | 1% | 0.29% (2.0 mV on VDD, 1.9 mV on VSS) | ADC drop script on r05 |
-| utilization at global placement | 53 +/- 1% | 53.53% (final 53.8%) | r02, r04 |
-| cells | about 50,000 planned | 36,964 at TAPS = 10 | r01 |
-| router and DRC violations | 0 | 0 and 0 | r04, r05 |
-| LVS | clean | pass | r04, r05 |
-| mutants | 85% and 70% | 90% and 85% | CI |
-| coverage | 90% of lines and branches | 98.6% and 96.8% | CI |
-| power (workload, TT) | none | 51.4 mW, about 1.65 mW per SRAM | r04, r05 |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.1 ps (func), +1.63 ns (shift) | r09 |
+| hold, SS and FF | 0 | +31.1 / +11.4 ps (func), +31.1 / +2.9 ps (shift) | r09 |
+| word-clock insertion delay from the macro pin | 350 ps | 255.6 ps (SS), 165.6 ps (FF) | r09, word-clock script |
+| word-clock skew | 80 ps | 20.7 ps (SS), 18.6 ps (FF) | r09, word-clock script |
+| port registers from the mean arrival | 50 ps (wclk), 125 ps (hclk) | 11.5 ps (wclk), 1.9 ps (hclk) | r09 |
+| ADC samples to capture flops, setup and hold | 0 | +476.3 / +367.6 ps (SS), +547.3 / +354.2 ps (FF) | r09, macro-interface script |
+| SRAM pins, setup and hold (estimate) | 0 | worst +112.8 / +184.0 ps (SS), +259.4 / +64.2 ps (FF) | r09, macro-interface script |
+| SLVT share | 35% of cells | 10.3% | r09 |
+| static drop per rail | 2% | 0.40% VDD, 0.54% VSS (3.75 mV) | r09 |
+| static drop at the ADC supply pins | 1% | 0.29% (2.02 mV VDD, 1.87 mV VSS) | r09, ADC drop script |
+| outline | 229.824 x 153.090 um, 35,183 to 35,185 um2 | 35,184 um2 | r09 |
+| utilization at global placement | 53 +/- 1% | 53.44% (final 53.84%) | r09 |
+| cells | about 50,000 planned | 36,886 at TAPS = 10, the largest setting; nothing padded | r09 |
+| router and DRC violations | 0 | 0 and 0 | r09 |
+| LVS | clean | pass | r09 |
+| mutants | 85% and 70% | 90% and 85% by the bench alone, 100% and 85% with the gate watchers | r09 |
+| coverage | 90% of lines and branches | 98.8% and 96.9% | r09 |
+| power (workload, TT) | none | 51.5 mW, of which memories and ADC 33.4 mW (estimate) | r09 |
 
 ## Building and testing
 
@@ -58,17 +67,21 @@ The test command, which CI runs on a clean clone, is
     make ci
 
 It runs the QA test of the ADC macro's views, the reference model's own
-test, the sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the floorplan, power grid and placement stages, the
-floorplan check, the equivalence check of the placed netlist against the RTL,
+test, the sign-off command's lock, design, bench, coverage and mutant checks,
+synthesis, the floorplan, power grid and placement stages, the floorplan
+check (outline, utilization, keep-outs, pin sides, macros, chains, layers), the equivalence check of the placed netlist against the RTL,
 and the sign-off command's early checks on the placed layout. Other targets:
 
 | Target | Does |
 |---|---|
 | `make synth` | synthesis, with a per-unit cell count in `build/synth/cell_counts.txt` |
 | `make place` | floorplan, power grid, global placement, scan stitching, detailed placement |
-| `make final` | clock tree, hold repair, routing, fill, final database, netlist, parasitics, GDS, timing per mode and corner |
+| `make final` | clock tree, repairs, routing, the ECO stage on the routed layout, fill, final database, netlist, parasitics, GDS, timing per mode and corner |
 | `make views` | the ADC macro's LEF and Liberty, rebuilt for comparison with the committed ones |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run and the project's own target scripts |
+| `make signoff` | every stage from a clean checkout, the whole sign-off run, the floorplan check on the routed layout, the project's own target scripts, the views QA and the hand-off views with their QA test |
+| `make targets` | the targets that sign-off does not measure: word-clock insertion and skew, macro-interface timing, SLVT share, cell count, drop at the ADC pins, four-state and scan-shift simulations |
+| `make handoff` | the hand-off views in `build/handoff/`: merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, stand-alone SDC per mode (`make check_handoff` reads them back) |
+| `make picture` | the README's picture of the final layout |
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the reference model alone at adaptation delays 6, 7 and 8 |
 
