@@ -20,10 +20,10 @@ costs only margin.
 
 The bench runs are the testbench's plusargs: ``test=workload``, ``regs``,
 ``adapt``, ``classify``, ``records``, ``wreset``, ``hreset``, ``disable``,
-``update_reset`` and ``clear``. Every row's bench case passes in CI. The layout
+``update_reset``, ``clear`` and ``handshake``. Every row's bench case passes in CI. The layout
 cases of rows R and S were run on the routed layout of run r03 and in the
-whole sign-off run r04 (runs/), and those of rows T1 to T4 are covered by the
-next whole run.
+whole sign-off run r04 (runs/), and those of rows T1 to T4 in the whole
+sign-off run r09.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +233,9 @@ next whole run.
      - minor
      - The floorplan fences the mux into the capture strip under the macro's
        clock pin, and the documents place it there.
-     - clock report of the tree stage and word-clock target script of the
-       next whole run
+     - run r09: the floorplan check finds the mux inside the capture fence
+       (26 cells, none outside), and the routed tree takes 255.6 ps at SS to
+       its latest sink
    * - T2
      - The stage breakdown of the microarchitecture hung the three
        word-reset synchronizer flip-flops from the buffer after the mux,
@@ -243,8 +244,9 @@ next whole run.
      - minor
      - The documents describe them as sinks of the balanced tree, which the
        clock report of the tree stage confirms.
-     - clock report of the tree stage and word-clock target script of the
-       next whole run
+     - run r09: the routed tree gives the three synchronizer flip-flops
+       244.0 to 244.8 ps at SS, inside the 234.8 to 255.6 ps of all 5,540
+       sinks
    * - T3
      - The documents gave every clock net the layer range M4 to M7 and said
        the tree was routed on M5. The router applies that range only to the
@@ -254,8 +256,8 @@ next whole run.
      - The specification and the microarchitecture state both ranges, and
        the clock tree script names M5 only as the layer whose RC the tree is
        estimated with.
-     - clock report of the tree stage and word-clock target script of the
-       next whole run
+     - run r09: 79 trunk nets with 83% of their wire on M6 and M7, and 265
+       leaf nets mostly on M2 and M3, in the routed DEF
    * - T4
      - The specification said that every word-clock gate is open in the word
        reset and that no tap carries both gated and free sinks. The 16 memory
@@ -265,5 +267,5 @@ next whole run.
      - minor
      - The documents state both. The memory clock pins still arrive within
        the tree's skew, so the structure stays.
-     - clock report of the tree stage and word-clock target script of the
-       next whole run
+     - run r09: the memory clock pins arrive 246.4 to 255.6 ps at SS, and
+       the skew over all sinks is 20.7 ps (word-clock target script)

@@ -6,7 +6,7 @@ Turda-DSC is delivered as one hard block, ``turda_dsc``, with an outline of
 the SoC sees the macro's analog pins at the block's own outline. The block
 runs on the word clock that the macro generates and on the SoC's fabric
 clock, and it is powered from an M8 and M9 mesh that is also its supply pins.
-Figures below come from run r06, the routed layout of commit d42d86c and its
+Figures below come from run r09, the routed layout of commit 085a34d and its
 sign-off. Figures that rest on the memory's typical-only view are marked as
 estimates.
 
@@ -67,7 +67,7 @@ Pins
 Signal pins lie on the outline, on M4 along the left edge and on M5 along the
 top and bottom edges. The pin plan of the flow settings gives each group a
 region of its edge, and the pin placer sets each pin inside it. The table
-gives the regions and the span that the pins of run r06 take. The abstract of
+gives the regions and the span that the pins of run r09 take. The abstract of
 a hand-off is the reference for exact positions.
 
 .. list-table::
@@ -77,13 +77,13 @@ a hand-off is the reference for exact positions.
      - Layer
      - Ports
      - Region (um)
-     - Pins of r06 (um)
+     - Pins of r09 (um)
    * - left, above the macro
      - M4
      - ``servo_wedge_start``, ``servo_wedge_num[8:0]``,
        ``servo_sector_sync``, ``servo_read_gate``, ``servo_clk``
      - y 54.0 to 112.9
-     - y 88.2 to 112.8
+     - y 89.8 to 112.8
    * - left
      - M4
      - ``wresetn``
@@ -93,18 +93,18 @@ a hand-off is the reference for exact positions.
      - M5
      - ``hclk``, ``hresetn``, ``ahb_*`` (92 pins)
      - x 1.0 to 40.0
-     - x 1.1 to 40.0
+     - x 1.1 to 39.9
    * - top
      - M5
      - ``evt_clk``, ``evt_data[31:0]``, ``evt_valid``, ``evt_ready``
      - x 40.0 to 56.8
-     - x 47.2 to 56.8
+     - x 46.9 to 56.7
    * - bottom, right of the macro
      - M5
      - ``scan_clk``, ``test_mode``, ``scan_in[7:0]``, ``scan_en``,
        ``scan_out[7:0]``
      - x 36.0 to 76.0
-     - x 36.0 to 36.9 and 75.2 to 76.0
+     - x 36.0 to 36.9 and 75.2 to 75.9
 
 Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output
 with a 10 fF load, in both modes.
@@ -128,21 +128,21 @@ mesh pins, is below.
 
    * - Where
      - Limit
-     - Block's share (r06)
+     - Block's share (r09)
      - Left for the SoC at the block's mesh pins
    * - any rail of the block
      - 2% (14 mV at 0.7 V)
-     - 0.45% (3.18 mV on VSS, 2.87 mV on VDD)
-     - 1.55% (10.8 mV)
+     - 0.54% (3.75 mV on VSS, 2.83 mV on VDD)
+     - 1.46% (10.2 mV)
    * - ADC supply pins
      - 1% (7 mV)
-     - 0.29% (2.03 mV on VDD, 1.87 mV on VSS)
+     - 0.29% (2.02 mV on VDD, 1.87 mV on VSS)
      - 0.71% (5.0 mV)
 
 The block's share comes from the sign-off drop analysis and the project's
 drop check at the ADC pins, with ideal supplies at the M9 pin shapes. That
 analysis carries each memory at 1.5 mW on top of its view's clock energy and
-leakage, so the share is an estimate. The block draws 51.2 mW in the
+leakage, so the share is an estimate. The block draws 51.5 mW in the
 sustained workload at TT. The memories take about 1.65 mW each (an estimate,
 from the memory's typical view) and the ADC macro 10 mA. The SoC should hold
 the mesh pins near the lower-left corner within the smaller of its two
@@ -184,17 +184,34 @@ Clocks
        ``test_mode`` is high
 
 ``servo_clk`` and ``evt_clk`` are copies of one clock and stop whenever the
-macro is disabled. Each is driven from a leaf of the word-clock tree near its
-port and leaves the block 43.7 ps (``servo_clk``) and 46.8 ps (``evt_clk``)
-after the mean clock arrival at the word-clock registers at SS, and 26.6 ps
-and 27.4 ps after it at FF. The SoC must treat ``hclk`` and the forwarded
-clocks as asynchronous to each other. In shift mode both forwarded ports carry
+macro is disabled. The SoC must treat ``hclk`` and the forwarded clocks as
+asynchronous to each other. In shift mode both forwarded ports carry
 ``scan_clk``.
 
+Each forwarded clock is driven from a tap of the word-clock tree near its
+port, through one delay cell. The table gives how far each leaves the block
+after the mean clock arrival at the word-clock registers, in the final timing
+of r09. The lag derived for the interfaces is 18 ps at SS, and the design
+specification, section Forwarded clocks as built, gives why the tree missed
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``servo_clk`` (ps)
+     - ``evt_clk`` (ps)
+   * - SS
+     - 37.8
+     - 39.0
+   * - FF
+     - 20.7
+     - 22.3
+
 The AHB budgets count from the mean arrival of ``hclk`` at the block's
-registers, 154.3 ps after the ``hclk`` pin at SS, 120.0 ps at TT and 101.9 ps
-at FF, with 4.1 ps of skew. The Liberty models include this latency in their
-arcs.
+registers. In the clock report of the final timing of r09 that is 156.8 ps
+after the ``hclk`` pin at SS, 121.7 ps at TT and 103.1 ps at FF, with 5.5 ps
+of skew at SS. The Liberty models include this latency in their arcs.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -364,7 +381,7 @@ operation, and both modes are timed with it as a constant. With it high,
 corner, the ADC macro is disabled and its configuration pins are held at
 zero. ``scan_en`` high selects shift and opens every clock gate.
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In run r06 six
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In run r09 six
 chains hold 740 flip-flops and two hold 739, 5,918 in all, and each chain
 has one lockup latch where it passes from the word-clock tree to the
 fabric-clock tree. Falling-edge flip-flops stand at the head of their chains.

@@ -211,7 +211,8 @@ which the floorplan fences with the capture registers into the strip above the
 macro's halo, under the pin. The mux output feeds three clock gates of the
 same cell (ICGx2, SLVT), one for each enable. Each gate starts a subtree that
 the tree builder balances on its own, and every memory has a further gate at
-its clock pin. All tree cells are SLVT. The test enable of every gate is
+its clock pin. All tree cells are SLVT except the delay cells of the
+forwarded clocks (``BUFx2_ASAP7_75t_R``). The test enable of every gate is
 ``scan_en``.
 
 .. list-table::
@@ -220,21 +221,22 @@ its clock pin. All tree cells are SLVT. The test enable of every gate is
    * - Gate
      - Enable
      - Units
-     - Sinks in run r06
+     - Sinks in run r09
    * - ``u_clkrst.u_gate_free``
      - tied high
      - capture, class, event, stats, dmap, sram_port, shadow, word side of
        access
-     - 2,163 flip-flops (186 on the falling edge), the 16 memory gates, 3
-       lockup latches, the ``servo_clk`` and ``evt_clk`` drivers
+     - 2,163 flip-flops (186 on the falling edge), the 16 memory gates, 4
+       lockup latches, the ``servo_clk`` and ``evt_clk`` drivers, each behind
+       one delay cell
    * - ``u_clkrst.u_gate_run``
      - ``run_clk_en`` or word reset
      - eq, target, error, corr
-     - 1,796 flip-flops, 3 lockup latches
+     - 1,796 flip-flops, 1 lockup latch
    * - ``u_clkrst.u_gate_lms``
      - ``lms_active``, ``coef_wr`` or word reset
      - lms
-     - 1,562 flip-flops, 2 lockup latches
+     - 1,562 flip-flops, 3 lockup latches
    * - ``u_sram_stat[i].u_mem.u_cg``, ``u_sram_dmap[i].u_mem.u_cg``
      - the memory's chip enable, forced low by the word reset
      - one memory each
@@ -247,9 +249,11 @@ word reset forces the chip enables low.
 
 The three flip-flops of the word-reset synchronizer (``u_clkrst.u_wrst_sync``)
 are clocked from the mux output, ahead of the gates. The tree builder balances
-them with the other sinks, and every skew figure counts them. With the mux at
-the corner, the clock report of the tree stage gives all 5,540 sinks, these
-three included, a latency of 234.8 to 254.4 ps on placement estimates.
+them with the other sinks, and every skew figure counts them. In run r09 the
+clock report of the tree stage gives all 5,540 sinks, these three included, a
+latency of 234.8 to 254.4 ps on placement estimates, and in the routed layout
+at SS the three arrive 244.0 to 244.8 ps after the macro pin, inside the
+range of the other sinks.
 
 Built against planned
 ~~~~~~~~~~~~~~~~~~~~~
@@ -268,17 +272,17 @@ gate also stops every buffer of its subtree, where gates at the taps would
 have left the trunk and branch buffers above them running. The free subtree
 does carry gated sinks, the 16 memory gates beside its 2,163 flip-flops, and
 the tree builder balances the memory clock pins with the registers. In run
-r06 they arrive 225.5 to 235.8 ps after the macro pin at SS, and the skew over
-all 5,540 sinks, memories included, is 26.9 ps, a third of the 80 ps limit.
-The RTL was therefore left with one gate per enable.
+r09 the memory clock pins are the latest sinks, and the skew over all 5,540
+sinks, memories included, is about a quarter of the 80 ps limit (section
+Measured tree). The RTL was therefore left with one gate per enable.
 
 Trunk layers. The clock nets that drive no register (the trunk and branch
-nets, 59 in the word and fabric trees of run r06) carry the trunk rule, double
+nets, 79 in the word and fabric trees of run r09) carry the trunk rule, double
 width and double spacing. The router gives these nets the clock layer range,
 M4 to M7, rather than M6 and M7 alone, and the leaf nets, which drive the
 registers, take the signal range, M2 to M7. The router still put most of the
 trunk on M6 and M7. Wire length of the clock nets of both trees in the routed
-DEF of run r06:
+DEF of run r09:
 
 .. list-table::
    :header-rows: 1
@@ -287,28 +291,28 @@ DEF of run r06:
      - Trunk nets (um)
      - Leaf nets (um)
    * - M2
-     - 15
-     - 1,895
+     - 20
+     - 1,831
    * - M3
-     - 18
-     - 2,843
+     - 25
+     - 3,005
    * - M4
-     - 129
-     - 1,442
+     - 218
+     - 1,564
    * - M5
-     - 353
-     - 415
+     - 372
+     - 454
    * - M6
-     - 1,557
-     - 235
+     - 1,756
+     - 448
    * - M7
-     - 1,301
-     - 308
+     - 1,416
+     - 426
    * - total
-     - 3,373 (85% on M6 and M7)
-     - 7,139
+     - 3,807 (83% on M6 and M7)
+     - 7,729
 
-The 258 leaf nets reach registers a few microns from their buffer, mostly on
+The 265 leaf nets reach registers a few microns from their buffer, mostly on
 M2 and M3.
 
 Measured tree
@@ -327,35 +331,38 @@ pin at its active edge, on the late side, with the 5% derates.
      - Routed, FF
    * - insertion delay
      - 350 ps
-     - 240.7 ps
-     - 235.8 ps
-     - 151.7 ps
+     - 254.4 ps
+     - 255.6 ps
+     - 165.6 ps
    * - skew over all sinks
      - 80 ps
-     - 27.6 ps
-     - 26.9 ps
-     - 21.4 ps
+     - 19.5 ps
+     - 20.7 ps
+     - 18.6 ps
    * - memory clock pins
      -
-     - 232.8 to 240.7 ps
-     - 225.5 to 235.8 ps
-     - 143.2 to 151.0 ps
+     - 245.7 to 254.4 ps
+     - 246.4 to 255.6 ps
+     - 157.6 to 165.6 ps
    * - port registers, farthest from the mean
      - 50 ps
-     - 8.3 ps
-     - 9.8 ps
-     - 8.4 ps
+     - 8.2 ps
+     - 11.6 ps
+     - 10.3 ps
    * - ``servo_clk``, ``evt_clk`` after the mean
      -
-     - 53.9 ps, 53.4 ps
-     - 43.7 ps, 46.8 ps
-     - 26.6 ps, 27.4 ps
+     - 43.4 ps, 36.2 ps
+     - 37.8 ps, 39.0 ps
+     - 20.7 ps, 22.3 ps
 
-Every figure in the table is from run r06, which was built before the mux was
-fenced at the corner. The placement estimates are the clock report of its
-tree stage, and the routed figures are the word-clock target script and the
-final timing with extracted parasitics. The worst clock-pin slew is 29.0 ps
-at TT, against 60 ps. The sign-off clocks check of r06, on its own
-extraction, passes with the port registers within 7.2 ps of the mean at SS and
-a worst clock-pin slew of 27.9 ps. The two trees use 292 SLVT buffers, 0.7% of
-the 40,506 cells.
+Every figure in the table is from run r09, with the mux fenced at the corner.
+The placement estimates are the clock report at the end of its tree stage,
+and the routed figures are the word-clock target script and the final timing
+with extracted parasitics. The tap choice of the tree stage read the
+forwarded clocks at 43.2 ps and 35.9 ps, before the stage's repairs, against
+an aim of 28 +/- 5 ps (design specification, section Forwarded clocks as
+built). The worst clock-pin slew is 28.4 ps at TT, against 60 ps. The sign-off
+clocks check of r09, on its own extraction, passes with the port registers
+within 11.5 ps of the mean at SS and a worst clock-pin slew of 28.0 ps. The
+two trees use 319 SLVT buffers, 0.8% of the 40,889 cells, beside the 19 clock
+gates and the two test muxes, which are SLVT too.

@@ -112,7 +112,7 @@ in reset, because the word reset forces the chip enables low.
 The clock nets that drive no register (the trunk and the branches) carry a
 double-width, double-spacing rule, and the router keeps them on M4 to M7. The
 leaf nets, which drive the registers, take the signal range, M2 to M7. In run
-r06, 85% of the trunk wire lay on M6 and M7. The microarchitecture document,
+r09, 83% of the trunk wire lies on M6 and M7. The microarchitecture document,
 section Clock tree, describes the tree as built and why it differs from the
 plan's gates at the branch taps.
 
@@ -121,10 +121,8 @@ about 300 um of wire from the macro pin. With SLVT tree cells the insertion
 budget at the slow corner is 40 ps for the mux, 60 ps for the trunk, 70 ps for
 the branches and 120 ps below the taps, 290 ps against the limit of 350 ps.
 Skew is held to 80 ps over all sinks, and registers on port paths lie within
-50 ps of the mean arrival. Run r06 was built before the mux was fenced at the
-corner. Its routed tree takes 235.8 ps at SS to the latest SRAM clock pin,
-with 26.9 ps of skew over its 5,540 sinks and its port registers within
-9.8 ps of the mean. At FF it takes 151.7 ps with 21.4 ps of skew.
+50 ps of the mean arrival. The routed tree of run r09 is measured in section
+Known risks.
 
 ADC interface margins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -171,20 +169,20 @@ at the slow corner, and the delay is set so that the worst margins on the two
 sides are equal, with the 30 ps setup and 8 ps hold uncertainty of the
 constraints.
 
-The figures below come from the routed layout of the previous run (r03,
-TAPS = 10) with its own parasitics, one corner a session. Its ports lag the
-mean by 40.2 ps (``servo_clk``) and 49.0 ps (``evt_clk``) at SS, and by
-24.3 ps and 29.9 ps at FF. The input paths carry hold cells, worth up to
-34 ps at FF on the servo inputs. Repair adds such cells wherever an input's
-hold is narrow, also at an earlier port clock, so the margins are taken as
-laid out.
+The delay was derived from the routed layout of run r03 (TAPS = 10), with
+its own parasitics, one corner a session, and the figures of this derivation
+are from that run. Its ports lag the mean by 40.2 ps (``servo_clk``) and
+49.0 ps (``evt_clk``) at SS, and by 24.3 ps and 29.9 ps at FF. The input paths
+carry hold cells, worth up to 34 ps at FF on the servo inputs. Repair adds
+such cells wherever an input's hold is narrow, also at an earlier port clock,
+so the margins are taken as laid out.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Check
-     - Routed slack (ps)
+     - Routed slack, r03 (ps)
      - At an 18 ps lag (ps)
    * - servo inputs
      - setup, SS
@@ -240,7 +238,85 @@ event interface sets the delay for both ports. The flow aims on placement
 estimates, which read about 10 ps later than the routed layout (53.5 ps and
 55.5 ps there became 40.2 ps and 49.0 ps), so it aims at 28 ps with a
 tolerance of 5 ps. It takes the tap nearest that aim that is not later than
-the tolerance allows, and adds delay cells after a tap that is too early.
+the tolerance allows, and adds delay cells ahead of the port driver while the
+port is too early.
+
+Forwarded clocks as built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The aim was missed in run r09. No tap near either driver brought its port
+inside the window of 23 to 33 ps, so the tree stage took an earlier tap for
+each port and added one delay cell (``BUFx2_ASAP7_75t_R``). That cell adds
+about 25 ps, more than the whole window, and carried both ports past it. The
+window can therefore be met only from a tap that lies inside it or from one
+that lies one delay cell before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lag after the registers' mean arrival
+     - ``servo_clk`` (ps)
+     - ``evt_clk`` (ps)
+   * - aim, placement estimate
+     - 28 +/- 5
+     - 28 +/- 5
+   * - placement estimate, chosen tap and one delay cell
+     - 43.2
+     - 35.9
+   * - routed, SS
+     - 37.8
+     - 39.0
+   * - routed, FF
+     - 20.7
+     - 22.3
+   * - derived for the routed layout at SS
+     - 18
+     - 18
+
+Both ports lag about 20 ps more than derived. The table sets the interface
+margins of r09, which the integration notes give in section Port budgets from
+the SS and FF timing models, beside those that the derivation predicts at an
+18 ps lag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - At an 18 ps lag, from r03 (ps)
+     - Run r09 (ps)
+   * - servo inputs
+     - setup, SS
+     - 309.4
+     - 284.5
+   * - servo inputs
+     - hold, SS / FF
+     - 102.0 / 41.5
+     - 148.3 / 61.1
+   * - ``evt_ready``
+     - setup, SS
+     - 121.0
+     - 33.3
+   * - ``evt_ready``
+     - hold, SS / FF
+     - 89.8 / 44.4
+     - 142.2 / 71.0
+   * - event outputs
+     - setup, SS
+     - 235.7
+     - 150.1
+   * - event outputs
+     - hold, SS / FF
+     - 98.1 / 41.3
+     - 83.3 / 38.2
+
+Every margin is positive. The binding hold margin, that of the event outputs
+at FF, is 38.2 ps against the 41 ps of a centred lag. The smallest margin is
+the setup of ``evt_ready`` at SS, and its path is also the worst setup path
+of the block (section Known risks). That path carries three hold cells that
+repair inserted, 104 ps at SS, and the late port clock takes about 20 ps more
+from it. The setup margin of the event outputs is set by ``evt_valid``, whose
+path starts at the word reset synchronizer.
 
 Modes
 -----
@@ -277,11 +353,11 @@ Floorplan
 
    * - Item
      - Planned area
-     - Built (run r06)
+     - Built (run r09)
    * - standard cells
      - about 50,000 cells, about 7,000 um2 (scan flip-flops 0.45 um2)
-     - 36,886 cells at TAPS = 10, 5,216 um2 after synthesis, 5,949 um2 in the
-       final layout (40,506 cells)
+     - 36,886 cells at TAPS = 10, 5,216 um2 after synthesis, 6,000 um2 in the
+       final layout (40,889 cells)
    * - 16 x fakeram_256x64, 16.72 x 42 um
      - 11,236 um2
      - 11,236 um2
@@ -295,7 +371,7 @@ Floorplan
 The planned figure of about 50,000 cells was the first estimate of the
 requirements, which give the size as an estimate and TAPS (6 to 10) as its
 one parameter. The design is 36,886 cells at TAPS = 10 (36,903 instances with
-the 17 macros, synthesis of run r06), the largest setting accepted and about
+the 17 macros, synthesis of run r09), the largest setting accepted and about
 26% under that estimate. Nothing is padded to reach 50,000 and no function is
 cut (run r01 gives the count per unit). The cell ceiling of the locked
 sign-off limits (100,000) bounds that check and is not a target.
@@ -305,8 +381,8 @@ was instead measured from the synthesized netlist at RTL freeze and frozen at
 229.824 x 153.090 um (1.50 wide), with one free row at the top and the bottom
 of the core. Utilization counts the scan-inserted netlist's cells, the tap
 cells and the macros over the core at global placement, before the tree and
-repair add their buffers, and is held to 53 +/- 1% there. Run r06 has 53.44%
-at global placement and 53.69% in the final layout.
+repair add their buffers, and is held to 53 +/- 1% there. Run r09 has 53.47%
+at global placement and 53.84% in the final layout.
 
 * The ADC macro sits at (0, 0) to (30, 48), abutting the left and bottom
   edges, with a 6 um halo on its right and top edges. No M7 signal crosses it:
@@ -365,16 +441,15 @@ in the analysis rather than about 4.3 mW with a free-running clock.
 Known risks
 -----------
 
-The requirements name three risks. The routed layout of run r06 (commit
-d42d86c) meets each of them, with the figures below. They come from the
+The requirements name three risks. The routed layout of run r09 (commit
+085a34d) meets each of them, with the figures below. They come from the
 flow's final timing of that layout, with its extracted parasitics, the 5%
-derates and the constraints' uncertainty, and from the word-clock target
-script. The sign-off run of the same layout, which extracts its own
-parasitics, passes its slack and clocks checks in both modes at every corner.
-Its worst setup slack is +48.7 ps, on the path that the flow's timing puts
-at +41.9 ps, and it finds the registers on port paths within 7.2 ps of the
-mean arrival. Run r06 predates the fence that keeps the word-clock test mux at
-the corner.
+derates and the constraints' uncertainty, and from the word-clock and
+macro-interface target scripts. The sign-off run of the same layout, which
+extracts its own parasitics, passes its slack and clocks checks in both modes
+at every corner. Its worst setup slack is +35.1 ps, on the ``evt_ready`` path
+that the flow's timing puts at +33.5 ps, and it finds the registers on port
+paths within 11.5 ps of the mean arrival.
 
 Clock from one corner
 ~~~~~~~~~~~~~~~~~~~~~
@@ -391,35 +466,36 @@ one balanced subtree under each clock gate (section Clocking).
 
    * - Figure
      - Limit
-     - Run r06
+     - Run r09
    * - insertion delay, SS / FF
      - 350 ps
-     - 235.8 ps / 151.7 ps
+     - 255.6 ps / 165.6 ps
    * - skew over all 5,540 sinks, SS / FF
      - 80 ps
-     - 26.9 ps / 21.4 ps
+     - 20.7 ps / 18.6 ps
    * - SRAM clock pins, SS
      -
-     - 225.5 to 235.8 ps
+     - 246.4 to 255.6 ps
    * - port registers from the mean arrival, SS
      - 50 ps
-     - 9.8 ps
+     - 11.6 ps
    * - worst port setup slack, SS
      - 0
-     - +77.3 ps (``evt_ready``)
+     - +33.5 ps (``evt_ready``)
    * - worst port hold slack, SS / FF
      - 0
-     - +41.4 ps / +16.4 ps (AHB inputs)
-   * - SRAM pins, setup at SS (estimate)
+     - +55.2 ps / +19.6 ps (AHB inputs)
+   * - SRAM pins, setup at SS / FF (estimate)
      - 0
-     - +120.5 ps
+     - +112.8 ps / +259.4 ps
    * - SRAM pins, hold at SS / FF (estimate)
      - 0
-     - +189.7 ps / +59.9 ps
+     - +184.0 ps / +64.2 ps
 
 The SRAM figures rest on the memory's typical-only view and are estimates.
-The figures of each interface are in the integration notes, section Port
-budgets.
+Section Forwarded clocks as built explains the worst port setup slack, that
+of ``evt_ready``. The figures of each interface are in the integration notes,
+section Port budgets.
 
 Adaptation loop
 ~~~~~~~~~~~~~~~
@@ -428,7 +504,7 @@ Each error sums the products of both readers in the partial-sum stage, and
 the fan-out stage puts one registered copy of the quantized errors beside each
 FIR tile, so that the fan-out to the 32 coefficients is a stage of its own.
 The loop keeps its delay of 6 cycles, and the two spare cycles are unused
-(``FANOUT_EXTRA`` = 0). Worst setup slack of its stages at SS:
+(``FANOUT_EXTRA`` = 0). Worst setup slack of its stages at SS in run r09:
 
 .. list-table::
    :header-rows: 1
@@ -436,22 +512,37 @@ The loop keeps its delay of 6 cycles, and the two spare cycles are unused
    * - Paths
      - Worst setup slack
    * - coefficients (``u_lms``) to products (``u_eq``)
-     - +47.0 ps
-   * - fan-out registers (``u_error``) to update terms (``u_lms``), 849
-       endpoints
-     - +53.0 ps
+     - +43.3 ps
+   * - fan-out registers (``u_error``) to update terms (``u_lms``), 840
+       registers
+     - +38.6 ps, the worst stage of the loop
    * - update terms to accumulators (``u_lms``)
-     - +41.9 ps, the worst path of the block
+     - +70.7 ps
 
 Hold at the macro
 ~~~~~~~~~~~~~~~~~
 
 The macro launches its samples 40 to 160 ps after its clock pin, while the
 capture registers see the tree. They capture on the falling edge (section
-ADC interface margins), where their clock arrives 230.8 ps after the pin at
-SS on the early side. Hold slack at the 24 capture registers is +389.9 ps at
-SS and +369.1 ps at FF, against at least 180 ps derived for any tree within
-the limit, and setup slack is +453.9 ps at SS.
+ADC interface margins), where their clock arrives at most 254.8 ps after the
+pin at SS on the late side, which is the side that the hold check takes. In
+run r09 the 24 capture registers have these worst slacks (the macro-interface
+target script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - setup
+     - +476.3 ps
+     - +547.3 ps
+   * - hold
+     - +367.6 ps
+     - +354.2 ps
+
+Hold keeps about twice the 180 ps derived for any tree within the limit.
 
 Timing targets
 --------------

@@ -15,7 +15,7 @@ The block is flat in ASAP7, with the ADC macro at its lower-left corner.
 ## Status
 
 The RTL is frozen at TAPS = 10, inside the outline frozen at RTL freeze,
-229.824 x 153.090 um (35,184 um2), with 53.44% utilization at global
+229.824 x 153.090 um (35,184 um2), with 53.47% utilization at global
 placement. The whole sign-off run r09, on the layout built from commit
 085a34d, gave **SIGNOFF PASS** (29 checks passed, none failed), and every
 script of the project's own passed on the same layout. `signoff/pending` is
@@ -52,7 +52,7 @@ Known weaknesses, none of which fails a target:
 | static drop per rail | 2% | 0.40% VDD, 0.54% VSS (3.75 mV) | r09 |
 | static drop at the ADC supply pins | 1% | 0.29% (2.02 mV VDD, 1.87 mV VSS) | r09, ADC drop script |
 | outline | 229.824 x 153.090 um, 35,183 to 35,185 um2 | 35,184 um2 | r09 |
-| utilization at global placement | 53 +/- 1% | 53.44% (final 53.84%) | r09 |
+| utilization at global placement | 53 +/- 1% | 53.47% (final 53.84%) | r09 |
 | cells | about 50,000 planned | 36,886 at TAPS = 10, the largest setting; nothing padded | r09 |
 | router and DRC violations | 0 | 0 and 0 | r09 |
 | LVS | clean | pass | r09 |
