@@ -126,3 +126,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 3 edges
      - 0
      - 40,889 cells, 53.84%, 35,184 um2 die
+   * - r10, release 1.0 from a clean checkout
+     - 80ca30a
+     - sign-off (PASS) and hand-off
+     - +35.1
+     - 0
+     - +31.1 / +11.4; shift +2.9
+     - 3 edges
+     - 0
+     - 40,889 cells, 53.84%, 35,184 um2 die

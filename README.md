@@ -10,17 +10,18 @@ event stream; per-wedge statistics and a defect map are kept in sixteen
 256x64 SRAMs and read out over an AHB-Lite slave on the 400 MHz fabric clock.
 The block is flat in ASAP7, with the ADC macro at its lower-left corner.
 
-![routed layout of run r09](doc/layout.png)
+![routed layout of release 1.0 (run r10)](doc/layout.png)
 
 ## Status
 
-The RTL is frozen at TAPS = 10, inside the outline frozen at RTL freeze,
-229.824 x 153.090 um (35,184 um2), with 53.47% utilization at global
-placement. The whole sign-off run r09, on the layout built from commit
-085a34d, gave **SIGNOFF PASS** (29 checks passed, none failed), and every
-script of the project's own passed on the same layout. `signoff/pending` is
-empty. Figures below come from r09 unless a row names another run; the
-records are in `runs/`.
+Release 1.0 is signed off. It is commit 80ca30a, and run r10, a clean
+checkout of that commit through `make signoff` and `make handoff`, gave
+**SIGNOFF PASS** (30 checks passed, none failed) and every script of the
+project's own passed. The RTL is frozen at TAPS = 10, inside the outline
+frozen at RTL freeze, 229.824 x 153.090 um (35,184 um2), with 53.47%
+utilization at global placement. `signoff/pending` is empty. Every figure
+below comes from r10, whose layout is byte for byte that of r09, the first
+whole run to pass; the records are in `runs/`.
 
 Known weaknesses, none of which fails a target:
 
@@ -39,26 +40,38 @@ Known weaknesses, none of which fails a target:
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 2 samples per reader per cycle | 2.0 | r09, bench workload |
+| throughput | 2 samples per reader per cycle | 2.0 | r10, bench workload |
 | adaptation delay | at most 8 cycles | 6 | bench trajectory check |
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.1 ps (func), +1.63 ns (shift) | r09 |
-| hold, SS and FF | 0 | +31.1 / +11.4 ps (func), +31.1 / +2.9 ps (shift) | r09 |
-| word-clock insertion delay from the macro pin | 350 ps | 255.6 ps (SS), 165.6 ps (FF) | r09, word-clock script |
-| word-clock skew | 80 ps | 20.7 ps (SS), 18.6 ps (FF) | r09, word-clock script |
-| port registers from the mean arrival | 50 ps (wclk), 125 ps (hclk) | 11.5 ps (wclk), 1.9 ps (hclk) | r09 |
-| ADC samples to capture flops, setup and hold | 0 | +476.3 / +367.6 ps (SS), +547.3 / +354.2 ps (FF) | r09, macro-interface script |
-| SRAM pins, setup and hold (estimate) | 0 | worst +112.8 / +184.0 ps (SS), +259.4 / +64.2 ps (FF) | r09, macro-interface script |
-| SLVT share | 35% of cells | 10.3% | r09 |
-| static drop per rail | 2% | 0.40% VDD, 0.54% VSS (3.75 mV) | r09 |
-| static drop at the ADC supply pins | 1% | 0.29% (2.02 mV VDD, 1.87 mV VSS) | r09, ADC drop script |
-| outline | 229.824 x 153.090 um, 35,183 to 35,185 um2 | 35,184 um2 | r09 |
-| utilization at global placement | 53 +/- 1% | 53.47% (final 53.84%) | r09 |
-| cells | about 50,000 planned | 36,886 at TAPS = 10, the largest setting; nothing padded | r09 |
-| router and DRC violations | 0 | 0 and 0 | r09 |
-| LVS | clean | pass | r09 |
-| mutants | 85% and 70% | 90% and 85% by the bench alone, 100% and 85% with the gate watchers | r09 |
-| coverage | 90% of lines and branches | 98.8% and 96.9% | r09 |
-| power (workload, TT) | none | 51.5 mW, of which memories and ADC 33.4 mW (estimate) | r09 |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.1 ps (func), +1.63 ns (shift) | r10 |
+| hold, SS and FF | 0 | +31.1 / +11.4 ps (func), +31.1 / +2.9 ps (shift) | r10 |
+| word-clock insertion delay from the macro pin | 350 ps | 255.6 ps (SS), 165.6 ps (FF) | r10, word-clock script |
+| word-clock skew | 80 ps | 20.7 ps (SS), 18.6 ps (FF) | r10, word-clock script |
+| port registers from the mean arrival | 50 ps (wclk), 125 ps (hclk) | 11.5 ps (wclk), 1.9 ps (hclk) | r10 |
+| ADC samples to capture flops, setup and hold | 0 | +476.3 / +367.6 ps (SS), +547.3 / +354.2 ps (FF) | r10, macro-interface script |
+| SRAM pins, setup and hold (estimate) | 0 | worst +112.8 / +184.0 ps (SS), +259.4 / +64.2 ps (FF) | r10, macro-interface script |
+| SLVT share | 35% of cells | 10.3% | r10 |
+| static drop per rail | 2% | 0.40% VDD, 0.54% VSS (3.75 mV) | r10 |
+| static drop at the ADC supply pins | 1% | 0.29% (2.02 mV VDD, 1.87 mV VSS) | r10, ADC drop script |
+| outline | 229.824 x 153.090 um, 35,183 to 35,185 um2 | 35,184 um2 | r10 |
+| utilization at global placement | 53 +/- 1% | 53.47% (final 53.84%) | r10 |
+| cells | about 50,000 planned | 36,886 at TAPS = 10, the largest setting; nothing padded | r10 |
+| router and DRC violations | 0 | 0 and 0 | r10 |
+| LVS | clean | pass | r10 |
+| mutants | 85% and 70% | 90% and 85% by the bench alone, 100% and 85% with the gate watchers | r10 |
+| coverage | 90% of lines and branches | 98.8% and 96.9% | r10 |
+| power (workload, TT) | none | 51.5 mW, of which memories and ADC 33.4 mW (estimate) | r10 |
+
+## Release
+
+| Release | Commit | Run | Result |
+|---|---|---|---|
+| 1.0 | 80ca30a | r10, `make signoff` and `make handoff` from a clean checkout | SIGNOFF PASS, every own script passed |
+
+The hand-off views (`make handoff`, into `build/handoff/`) are the merged GDS,
+a LEF abstract, Liberty models at SS, TT and FF, the netlist with and without
+physical cells, SPEF for each corner and a stand-alone SDC for each mode.
+The integration notes (doc/integration.rst) say how to use them and what
+they leave out.
 
 ## Building and testing
 
