@@ -323,15 +323,21 @@ Each classified window gets a 2-bit code:
 
 The rules, in order:
 
-1. If S_MA >= T_CROSS and S_MM >= T_MAIN (S_MA compared as a signed number, so
-   a negative sum never passes), the code is 01 and the offset run count is set
-   to 0.
+1. If S_MA >= T_CROSS (S_MA compared as a signed number, so a negative sum
+   never passes) and either S_MM >= T_MAIN or S_AA >= T_MAIN, the code is 01
+   and the offset run count is set to 0.
 2. Otherwise, if S_AA >= T_ADJ, the offset run count is incremented (held at
    15), and the code is 10 if the count is then at least N_OFFSET (an N_OFFSET
    of 0 acts as 1), else 00.
 3. Otherwise the offset run count is set to 0 and the code is 00.
 
 The offset run count is set to 0 at each wedge start and at each run start.
+
+A media defect gives correlated error bursts on both readers, whichever track
+carries most of the energy, so rule 1 accepts the energy of either track. Up to
+release 1.0 it tested S_MM alone, and a defect whose energy fell mainly on the
+adjacent track was coded 10 or 00 and advanced the offset run count toward a
+false reader-offset fault.
 
 Events
 ~~~~~~
@@ -725,3 +731,22 @@ clear, and are sequenced so that ``cfg`` is zero whenever ``en`` is low:
 * In test mode ``en`` and ``cfg`` are held at zero.
 
 At power-up the pins are undefined until ``hclk`` has run for two cycles.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.0
+     - First release. Rule 1 of the classifier: S_MA >= T_CROSS and S_MM >= T_MAIN.
+     -
+   * - 1.1
+     - Rule 1 of the classifier: S_MA >= T_CROSS and either S_MM >= T_MAIN or
+       S_AA >= T_MAIN.
+     - A media defect whose energy fell mainly on the adjacent track was coded
+       10 or 00, and it advanced the offset run count toward a false
+       reader-offset fault.
