@@ -7,7 +7,6 @@ SIGNOFF_HOME ?= /opt/signoff
 export FLOW_HOME
 
 DESIGN := turda_dsc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -17,8 +16,22 @@ PNR_THREADS ?= 4
 
 include tools/flow.mk
 
+# An ECO on the released layout (make ECO=eco1 ...) builds in a folder of its own, from a
+# patched copy of the sources that 'make eco1_sources' writes.
+ECO ?=
+ifeq ($(ECO),)
+BUILD := build
+DESIGN_JSON := design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+else
+BUILD := build/$(ECO)
+DESIGN_JSON := $(BUILD)/design.json
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
+endif
+RELEASE_ECO := eco1
+
 # design inputs
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 SDC_FUNC ?= constraints/func.sdc
 SDC_SHIFT ?= constraints/shift.sdc
 ADC_LEF ?= views/turda_adc.lef
@@ -27,7 +40,6 @@ ADC_LIB_TYPICAL ?= views/turda_adc_tt.lib
 ADC_LIB_FAST ?= views/turda_adc_ff.lib
 
 # results
-BUILD := build
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
@@ -75,7 +87,7 @@ SYNTH_INPUTS = design.json $(RTL) $(SDC_FUNC) $(ADC_LIB_SLOW) $(ADC_LEF) $(SRAM_
   $(SIGNOFF_HOME)/sdc.tcl tools/synth.tcl
 
 $(STAMPS)/synth: FORCE
-	@test -n "$(RTL)" || { echo "design.json lists no RTL files"; exit 1; }
+	@test -n "$(RTL)" || { echo "$(DESIGN_JSON) lists no RTL files"; exit 1; }
 	$(call stamp,$(SYNTH_INPUTS),$(SYNTH_RUN) threads $(SYNTH_THREADS),$(SYNTH_VERSION))
 
 $(NETLIST): $(STAMPS)/synth
@@ -87,6 +99,8 @@ $(NETLIST): $(STAMPS)/synth
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
 	@$(SYNTH_SUMMARY)
+
+ifeq ($(ECO),)
 
 # floorplan, power grid and placement
 floorplan: $(PDN_DB)
@@ -148,6 +162,35 @@ $(STAMPS)/route: FORCE $(CTS_DB)
 $(ROUTE_DB): $(STAMPS)/route
 	@mkdir -p $(PNR_DIR)/logs
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
+
+else
+
+# The ECO's routed database is the released final one with the patch: the cones of the
+# registers in ECO_SCOPE whose next state the patched RTL changes.
+include eco/$(ECO)/settings.mk
+RELEASED_DB := build/pnr/6_final.odb
+RELEASED_NETLIST := build/synth/$(DESIGN).v
+ECO_LIBS := $(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*)) \
+  $(SRAM_LIB) $(ADC_LIB_SLOW)
+FUNCTIONAL_ECO_INPUTS = $(RELEASED_DB) $(RELEASED_NETLIST) $(NETLIST) $(SDC_FUNC) $(ECO_LIBS) \
+  build/pnr/scan_chains.txt eco/$(ECO)/settings.mk flow/settings.tcl flow/eco_cone.py flow/functional_eco.tcl
+
+route: $(ROUTE_DB)
+
+$(STAMPS)/route: FORCE $(NETLIST)
+	@test -f $(RELEASED_DB) || { echo "$(RELEASED_DB) is missing: run make final first"; exit 1; }
+	$(call stamp,$(FUNCTIONAL_ECO_INPUTS),$(PNR_RUN) scope $(ECO_SCOPE) margin $(ECO_SETUP_MARGIN),$(PNR_VERSION))
+
+$(ROUTE_DB): $(STAMPS)/route
+	@mkdir -p $(PNR_DIR)/logs
+	python3 flow/eco_cone.py --old $(RELEASED_NETLIST) --new $(NETLIST) --registers '$(ECO_SCOPE)' \
+	  $(addprefix --lib ,$(ECO_LIBS)) --out $(PNR_DIR)/patch.json 2>&1 | tee $(PNR_DIR)/logs/5_0_patch.log
+	cp build/pnr/scan_chains.txt $(PNR_DIR)/scan_chains.txt
+	DSC_ECO_START=$(abspath $(RELEASED_DB)) DSC_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  $(PNR_RUN) flow/functional_eco.tcl 2>&1 \
+	  | tee $(PNR_DIR)/logs/5_0_functional_eco.log
+
+endif
 
 # timing repair on the routed layout, where a mode misses at a corner
 eco: $(ECO_DB)
@@ -222,10 +265,31 @@ ci:
 	$(MAKE) check_views
 	$(MAKE) model
 	$(MAKE) bench
+	$(MAKE) eco1_sources
+	$(MAKE) ECO=eco1 bench
 	$(MAKE) place
 	$(MAKE) check_floorplan
 	$(MAKE) equiv
 	$(MAKE) early
+
+# the patched copy of the sources for an ECO, and the ECO on the released final database
+.PHONY: eco1_sources eco1
+
+ifeq ($(ECO),)
+
+ECO_SOURCE_INPUTS = design.json rtl/* tb/* models/* eco/eco1/*.patch scripts/eco_sources.py
+
+$(STAMPS)/eco1_sources: FORCE
+	$(call stamp,$(ECO_SOURCE_INPUTS),python3 scripts/eco_sources.py eco1,patch --version | head -1)
+
+build/eco1/design.json: $(STAMPS)/eco1_sources
+	python3 scripts/eco_sources.py eco1
+
+eco1_sources: build/eco1/design.json
+
+eco1: final eco1_sources
+	$(MAKE) ECO=eco1 final
+endif
 
 # the ADC macro's views, rebuilt for sign-off to compare with the committed ones
 views:
@@ -242,7 +306,13 @@ picture: $(FINAL_DB)
 	  openroad -exit -no_init -threads $(PNR_THREADS) flow/picture.tcl
 
 # targets that the sign-off command does not measure
-SIGNOFF_OUT := $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+ifeq ($(ECO),)
+XCHECK_ARGS :=
+else
+RELEASED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+XCHECK_ARGS := -o $(BUILD)/xcheck $(foreach file,$(RELEASED_RTL),-r $(file)=$(BUILD)/src/$(file))
+endif
 
 targets:
 	@status=0; \
@@ -254,20 +324,30 @@ targets:
 	python3 scripts/targets/cells.py slvt $(PNR_DIR)/6_final.def || status=1; \
 	python3 scripts/targets/cells.py count $(NETLIST) || status=1; \
 	python3 scripts/targets/adc_ir_drop.py $(SIGNOFF_OUT) || status=1; \
-	tests/xcheck/run.sh || status=1; \
-	tests/scan/run.sh -n $(PNR_DIR)/6_final.v -c $(PNR_DIR)/scan_chains.txt || status=1; \
+	tests/xcheck/run.sh $(XCHECK_ARGS) || status=1; \
+	tests/scan/run.sh -n $(PNR_DIR)/6_final.v -c $(PNR_DIR)/scan_chains.txt -o $(BUILD)/scan || status=1; \
+	exit $$status
+
+# the released design and its sign-off, the ECO and its sign-off, then the own scripts on each
+own_checks:
+	@status=0; \
+	$(MAKE) check_final_floorplan || status=1; \
+	$(MAKE) targets || status=1; \
+	$(MAKE) check_handoff_views || status=1; \
 	exit $$status
 
 signoff: final views
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=$$?; \
-	$(MAKE) check_final_floorplan || status=1; \
-	$(MAKE) targets || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) eco1 || status=1; \
+	signoff run signoff/$(DESIGN)_eco1.toml || status=1; \
 	$(MAKE) check_views || status=1; \
-	$(MAKE) check_handoff || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) ECO=eco1 own_checks || status=1; \
 	exit $$status
 
 # hand-off views for chip integration, from the final database into their own folder
-.PHONY: handoff check_handoff
+# make handoff builds those of the release, from the ECO's database.
+.PHONY: handoff check_handoff handoff_views check_handoff_views own_checks
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
@@ -292,9 +372,17 @@ $(HANDOFF_VIEWS) &: $(STAMPS)/handoff
 	  echo "timing model arcs: $$corner corner, $$mode mode"; \
 	done; done
 
-handoff: $(HANDOFF_VIEWS)
+handoff_views: $(HANDOFF_VIEWS)
 
-check_handoff: $(HANDOFF_VIEWS)
+ifeq ($(ECO),)
+handoff: eco1
+	$(MAKE) ECO=$(RELEASE_ECO) handoff_views
+
+check_handoff: eco1
+	$(MAKE) ECO=$(RELEASE_ECO) check_handoff_views
+endif
+
+check_handoff_views: $(HANDOFF_VIEWS)
 	@status=0; $(PNR_RUN) tests/handoff/check_handoff.tcl || status=1; \
 	for mode in func shift; do DSC_MODE=$$mode $(PNR_RUN) tests/handoff/check_sdc.tcl || status=1; done; \
 	exit $$status

@@ -1,0 +1,30 @@
+include = ["signoff/turda_dsc.limits.toml", "signoff/turda_dsc.common.toml"]
+name = "turda_dsc_eco1"
+design = "build/eco1/design.json"
+patience = 3
+
+# The ECO netlist is proved against the patched RTL's synthesis.
+[files]
+synth = "build/eco1/synth/turda_dsc.v"
+def = "build/eco1/pnr/6_final.def"
+gds = "build/eco1/pnr/6_final.gds"
+
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
+
+# clock-gate rules checked inside the design, on RTL only (the netlist flattens the gates)
+[[extra_bench]]
+top = "tb_turda_dsc"
+files = ["build/eco1/src/tb/adc_feed_pkg.sv", "build/eco1/src/tb/dsc_ref_pkg.sv", "build/eco1/src/tb/dsc_check_pkg.sv", "build/eco1/src/tb/dsc_gate_watch.sv", "build/eco1/src/tb/tb_turda_dsc.sv"]
+plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates"]
+timescale = "1ns/1ps"
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0301
