@@ -14,11 +14,12 @@ start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
 
-# clock-gate rules checked inside the design, on RTL only (the netlist flattens the gates)
+# clock-gate and event FIFO rules checked inside the design, on RTL only (the netlist
+# flattens the units)
 [[extra_bench]]
 top = "tb_turda_dsc"
 files = ["build/eco1/src/tb/adc_feed_pkg.sv", "build/eco1/src/tb/dsc_ref_pkg.sv", "build/eco1/src/tb/dsc_check_pkg.sv", "build/eco1/src/tb/dsc_gate_watch.sv", "build/eco1/src/tb/tb_turda_dsc.sv"]
-plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates"]
+plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates", "+test=classify_adjacent +gates"]
 timescale = "1ns/1ps"
 
 [[goal]]
