@@ -166,10 +166,12 @@ $(ROUTE_DB): $(STAMPS)/route
 else
 
 # The ECO's routed database is the released final one with the patch: the cones of the
-# registers in ECO_SCOPE whose next state the patched RTL changes.
+# registers in ECO_SCOPE whose next state the patched RTL changes. The patch reads nets
+# of the released final netlist, since repair can leave a synthesized net's name on its
+# complement.
 include eco/$(ECO)/settings.mk
 RELEASED_DB := build/pnr/6_final.odb
-RELEASED_NETLIST := build/synth/$(DESIGN).v
+RELEASED_NETLIST := build/pnr/6_final.v
 ECO_LIBS := $(foreach vt,R L SL,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*)) \
   $(SRAM_LIB) $(ADC_LIB_SLOW)
 FUNCTIONAL_ECO_INPUTS = $(RELEASED_DB) $(RELEASED_NETLIST) $(NETLIST) $(SDC_FUNC) $(ECO_LIBS) \
