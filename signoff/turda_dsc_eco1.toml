@@ -29,3 +29,15 @@ max = 0
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0301
+
+# The first ECO run added 53 cells and removed 15: the new comparator of S_AA with T_MAIN
+# and the select logic of the code and the offset run count (52 cells), one buffer from
+# the patch's own repair, and the 15 released cells that fed only the old rule. The bounds
+# leave room for a few more repair buffers.
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 20
