@@ -379,7 +379,9 @@ Test
 operation, and both modes are timed with it as a constant. With it high,
 ``scan_clk`` drives both clock trees through the test muxes at the block's
 corner, the ADC macro is disabled and its configuration pins are held at
-zero. ``scan_en`` high selects shift and opens every clock gate.
+zero. ``scan_en`` high selects shift and opens every clock gate. After a
+test session the flip-flops hold the last shifted pattern, so ``hresetn`` and
+``wresetn`` are both applied before operation, as at power-up.
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. In run r09 six
 chains hold 740 flip-flops and two hold 739, 5,918 in all, and each chain
@@ -393,13 +395,14 @@ the final netlist through every chain.
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the final database into
-``build/handoff/``, and ``make check_handoff`` runs their QA test: every
+``make handoff`` writes the views of the release from the ECO's final database
+into ``build/eco1/handoff/``, and ``make check_handoff`` runs their QA test: every
 netlist port is a LEF pin on its planned edge and layer, the supply pins lie
 on M8 and M9 only, the obstructions cover the outline on M1 to M7, each
 Liberty model loads at its own corner with every port timed against its
 clock, and each SDC loads alone and creates the project's clocks. ``make
-signoff`` runs the QA test after the sign-off command.
+signoff`` runs the QA test on the views of both releases, those of 1.0 in
+``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +452,20 @@ What the views leave out:
   same extraction, and only the cell delays differ between the models.
 * The models carry no power figures and no arcs for ``wresetn``,
   ``test_mode`` and ``scan_en``.
+
+Release 1.1
+-----------
+
+Release 1.1 changes classifier rule 1 (interface specification, section
+Classifier) by a functional ECO on the routed layout of release 1.0. Nothing
+changes at the block's boundary: the outline, the pins and their shapes, the
+LEF abstract, the supply mesh, the clock tree and the scan chains are those
+of 1.0, and the SoC's floorplan and routing stay as they are. The SoC takes
+new timing models, netlists, SPEF and GDS, since the patch adds and removes
+cells inside the classifier, and the port budgets of 1.0 hold, because no
+port path passes the classifier. The software sequence and the register map
+do not change. Windows whose error energy falls mainly on the adjacent track
+are now reported as media defects, where 1.0 coded them 10 or 00.
 
 Software sequence
 -----------------

@@ -615,6 +615,10 @@ Each run is one plusarg of the testbench.
    * - ``clear``
      - clear, reads during a clear, clear against run and a clear cut by a
        word reset
+   * - ``classify_adjacent`` (release 1.1)
+     - windows of defects mostly on the adjacent track, with S_MA at T_CROSS
+       and one below it and S_AA at T_MAIN and one below it, between offset,
+       main-track defect, negative-correlation and clean windows
 
 The second reset of ``handshake`` lands on every phase of the first one's
 reset handshake (notice raised, answered, dropped, answer dropped, the seven
@@ -627,6 +631,18 @@ then cleared by it.
 The testbench's AHB master drives noise on ``ahb_haddr``, ``ahb_hwrite`` and
 ``ahb_hsize`` in IDLE cycles and on ``ahb_hwdata`` outside the data phase of a
 write, as AHB-Lite allows, so that the slave is seen to ignore them.
+
+The release 1.1 bench is the 1.0 bench with the patch of the ECO. Its
+``classify_adjacent`` run expects every code, event word, statistics count and
+defect-map entry from the rules alone, not from the reference model, and fails
+unless the model has seen at least one window with S_MM < T_MAIN <= S_AA and
+S_MA >= T_CROSS and one with S_MA = T_CROSS - 1. On the 1.0 RTL it fails at
+the first window that the two rules code differently. No other run tells the
+two rules apart reliably. ``workload`` draws its defects with several calls to
+the random picker in one argument list, whose order of evaluation differs
+between simulators, so the same seed gives 62 media-defect windows in one
+simulator and 47 in the other, and only the first sees a window that the two
+rules code differently.
 
 Clock-gate rules
 ~~~~~~~~~~~~~~~~
@@ -641,11 +657,15 @@ SRAM check them:
   after STATUS.RUNNING has read 0 at the end of a run, with no coefficient
   written then.
 * An SRAM's clock rises only while its chip enable is high.
+* In release 1.1, the event FIFO's read pointer stays below 7 whenever the
+  word reset is released. Synthesis warns that the read of its seven entries
+  can pass the last one (Tools, section Warnings).
 
 The sign-off testbench may not reach inside the block, so the watchers run in
 a second bench of the same testbench, listed as an extra bench in the sign-off
 configuration. It adds ``+gates`` to the runs ``adapt``, ``wreset`` and
-``disable`` and then also requires every watcher to be bound. It runs on the
+``disable``, and in release 1.1 also to ``classify_adjacent``, where the read
+pointer wraps twice, and then also requires every watcher to be bound. It runs on the
 RTL only, because the gate-level simulation flattens the clock-gate cells. The
 sign-off mutant check counts this bench, but not at a release.
 
