@@ -230,8 +230,10 @@ check_floorplan: $(PLACE_DB)
 	DSC_CHECK_DESIGN=$(PLACE_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/check_floorplan.log
 
+# an ECO keeps the released global placement, whose utilization the check reads
 check_final_floorplan: $(FINAL_DB)
-	DSC_CHECK_DESIGN=$(FINAL_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	DSC_CHECK_DESIGN=$(FINAL_DB) DSC_CHECK_GLOBAL_DEF=build/pnr/3_1_global_place.def \
+	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/check_final_floorplan.log
 
 # equivalence of the placed netlist with the RTL
