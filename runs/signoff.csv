@@ -14,3 +14,18 @@ turda_dsc,setup_slack_ns,0.035062
 turda_dsc,synth_cells,36886
 turda_dsc,timed_endpoints,26205
 turda_dsc,wire_length_um,379655
+turda_dsc_eco1,bench_cycles,36834
+turda_dsc_eco1,bench_samples_per_cycle,2
+turda_dsc_eco1,cell_area_um2,6004.2
+turda_dsc_eco1,core_area_um2,35059.7
+turda_dsc_eco1,die_area_um2,35183.8
+turda_dsc_eco1,excepted_endpoints,656
+turda_dsc_eco1,exceptions,13
+turda_dsc_eco1,hold_slack_ns,0.002862
+turda_dsc_eco1,max_delays_ns,1
+turda_dsc_eco1,period_ns,2.5
+turda_dsc_eco1,power_mw,51.5096
+turda_dsc_eco1,setup_slack_ns,0.035062
+turda_dsc_eco1,synth_cells,36949
+turda_dsc_eco1,timed_endpoints,26205
+turda_dsc_eco1,wire_length_um,380415
