@@ -135,3 +135,30 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 3 edges
      - 0
      - 40,889 cells, 53.84%, 35,184 um2 die
+   * - r11, release 1.1 ECO, first patch
+     - 817b119
+     - ECO routed (FAIL: equiv on ``u_class.offset_run``)
+     - +33.5 (flow)
+     - 0
+     - +31.9 / +12.9; shift +2.6 (flow)
+     - n/a
+     - 0
+     - 53 cells added, 15 removed, 0 moved
+   * - r11, patch from the released final netlist
+     - f10a946
+     - ECO routed, equivalence passed
+     - +33.5 (flow)
+     - 0
+     - +31.9 / +12.9; shift +2.6 (flow)
+     - n/a
+     - 0
+     - 53 cells added, 15 removed, 0 moved
+   * - r12, ECO whole sign-off
+     - df62a46
+     - sign-off (PASS, both configurations)
+     - +35.1
+     - 0
+     - +31.1 / +11.4; shift +2.9
+     - n/a
+     - 0
+     - 40,927 cells, 53.85%, 35,184 um2 die
