@@ -462,9 +462,16 @@ changes at the block's boundary: the outline, the pins and their shapes, the
 LEF abstract, the supply mesh, the clock tree and the scan chains are those
 of 1.0, and the SoC's floorplan and routing stay as they are. The SoC takes
 new timing models, netlists, SPEF and GDS, since the patch adds and removes
-cells inside the classifier, and the port budgets of 1.0 hold, because no
-port path passes the classifier. The software sequence and the register map
-do not change. Windows whose error energy falls mainly on the adjacent track
+cells inside the classifier. No port path passes the patch, but the port
+arcs of the 1.1 models lie up to 5.8 ps from those of 1.0 (run r12). The
+patch reads a branch of the word-reset tree that also gates the event
+outputs, and its loads make ``evt_valid`` up to 5.8 ps later at SS. New
+wires of the patch pass close to some AHB output nets, and their coupling
+makes ``ahb_hrdata[27]`` up to 5.5 ps later at SS. The margins of the port
+budgets below therefore shrink by at most 5.8 ps in 1.1. The input setup
+and hold requirements move by less than 1 ps, so the smallest margin, the AHB
+input hold at FF, stays as it is. The
+software sequence and the register map do not change. Windows whose error energy falls mainly on the adjacent track
 are now reported as media defects, where 1.0 coded them 10 or 00.
 
 Software sequence
