@@ -90,6 +90,9 @@ The hand-off views of 1.1 passed their QA test. Their port arcs lie within
 clock-to-output of ``evt_valid`` at SS, 5.8 ps later on a rising output,
 because the patch reads the word-reset branch that also gates the event
 outputs, and its new loads slow that path by 3.8 ps in the final timing (574.5
-to 578.3 ps at the ``evt_valid`` pin). The event outputs keep
+to 578.3 ps at the ``evt_valid`` pin). The next largest, ``ahb_hrdata[27]``
+at SS, is 5.5 ps later because new wires of the patch pass close to its net,
+whose capacitance rose from 2.1 to 2.5 fF. Input requirements moved by less
+than 1 ps. The event outputs keep
 about 144 ps of setup margin against their 500 ps budget, where 1.0 had
 150.1 ps.
