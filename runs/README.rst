@@ -162,3 +162,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - n/a
      - 0
      - 40,927 cells, 53.85%, 35,184 um2 die
+   * - r13, release 1.1 from a clean checkout
+     - e1fb724
+     - sign-off (PASS, both configurations) and hand-off
+     - +35.1
+     - 0
+     - +31.1 / +11.4; shift +2.9
+     - n/a
+     - 0
+     - 40,927 cells, 53.85%, 35,184 um2 die

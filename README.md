@@ -10,7 +10,7 @@ event stream; per-wedge statistics and a defect map are kept in sixteen
 256x64 SRAMs and read out over an AHB-Lite slave on the 400 MHz fabric clock.
 The block is flat in ASAP7, with the ADC macro at its lower-left corner.
 
-![routed layout of release 1.1 (run r12)](doc/layout.png)
+![routed layout of release 1.1 (run r13)](doc/layout.png)
 
 ## Status
 
@@ -24,11 +24,15 @@ copies the changed cones into the 1.0 final database: 53 cells added and 15
 removed near the classifier's sources, no start cell moved, and the ports,
 pins, outline and clock tree unchanged.
 
-Run r12, a whole sign-off of both configurations in one build, gave
-**SIGNOFF PASS** for release 1.0 (`signoff/turda_dsc.toml`) and for the ECO
-(`signoff/turda_dsc_eco1.toml`), each with 30 checks passed, and every
-script of the project's own passed on each layout. `signoff/pending` is
-empty. Every figure below comes from r12; the records are in `runs/`.
+Release 1.1 is signed off. It is commit e1fb724, and run r13, a clean
+checkout of that commit through `make signoff` and `make handoff`, gave
+**SIGNOFF PASS** for release 1.0 (`signoff/turda_dsc.toml`, 30 checks
+passed) and for the ECO (`signoff/turda_dsc_eco1.toml`, 31 checks passed,
+the record included), and every script of the project's own passed on each
+layout. `signoff/pending` is empty. The 1.0 layout that r13 rebuilt is byte
+for byte that of r10, and the ECO's layout that of r12, the ECO's first
+whole sign-off. Every figure below comes from r13; the records are in
+`runs/`.
 
 ![the 1.1 patch's cells, highlighted](doc/eco1_cells.png)
 
@@ -43,7 +47,7 @@ Known weaknesses, none of which fails a target:
 - The 1.1 timing models differ from 1.0's by up to 5.8 ps at the outputs,
   since the patch loads a word-reset branch that gates the event outputs and
   its wires couple to an AHB output net (integration notes, section Release
-  1.1).
+  1.1, run r12).
 - The `workload` run draws its defects in an order that differs between
   simulators, so only the 1.1 run `classify_adjacent` tells the two rules
   apart reliably.
@@ -54,41 +58,41 @@ Known weaknesses, none of which fails a target:
 
 ## Targets and results
 
-Figures of release 1.1, the ECO's layout, from run r12.
+Figures of release 1.1, the ECO's layout, from run r13.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 2 samples per reader per cycle | 2.0 | r12, bench workload |
+| throughput | 2 samples per reader per cycle | 2.0 | r13, bench workload |
 | adaptation delay | at most 8 cycles | 6 | bench trajectory check |
-| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.1 ps (func), +1.63 ns (shift) | r12 |
-| hold, SS and FF | 0 | +31.1 / +11.4 ps (func), +31.1 / +2.9 ps (shift) | r12 |
-| ECO: setup against release 1.0 | at most 5 ps under +35.1 ps | +35.1 ps | r12 |
-| ECO: start cells moved | 0 | 0 | r12, frozen check |
-| ECO: cells added and removed | at most 60 and 20 | 53 and 15 (0 resized, 161 nets rerouted) | r12, frozen check |
-| ECO: ports, pins, pin order, outline, clock tree | unchanged | unchanged | r12, frozen check |
-| word-clock insertion delay from the macro pin | 350 ps | 255.6 ps (SS), 165.6 ps (FF) | r12, word-clock script |
-| word-clock skew | 80 ps | 20.7 ps (SS), 18.6 ps (FF) | r12, word-clock script |
-| port registers from the mean arrival | 50 ps (wclk), 125 ps (hclk) | 11.5 ps (wclk), 1.9 ps (hclk) | r12 |
-| ADC samples to capture flops, setup and hold | 0 | +476.3 / +367.6 ps (SS), +547.3 / +354.2 ps (FF) | r12, macro-interface script |
-| SRAM pins, setup and hold (estimate) | 0 | worst +112.8 / +187.8 ps (SS), +259.4 / +65.7 ps (FF) | r12, macro-interface script |
-| SLVT share | 35% of cells | 10.4% | r12 |
-| static drop per rail | 2% | 0.40% VDD, 0.54% VSS (3.75 mV) | r12 |
-| static drop at the ADC supply pins | 1% | 0.29% (2.02 mV VDD, 1.87 mV VSS) | r12, ADC drop script |
-| outline | 229.824 x 153.090 um, 35,183 to 35,185 um2 | 35,184 um2 | r12 |
-| utilization at global placement | 53 +/- 1% | 53.47% (final 53.85%) | r12 |
-| cells | about 50,000 planned | 36,949 synthesized at TAPS = 10, 40,927 placed; nothing padded | r12 |
-| router and DRC violations | 0 | 0 and 0 | r12 |
-| LVS | clean | pass | r12 |
-| mutants | 85% and 70% | 90% and 85% by the bench alone, 100% and 85% with the gate watchers | r12 |
-| coverage | 90% of lines and branches | 98.8% and 96.9% | r12 |
-| power (workload, TT) | none | 51.5 mW, of which memories and ADC 33.4 mW (estimate) | r12 |
+| setup, SS 0.63 V 100 C, 5% OCV | 0 | +35.1 ps (func), +1.63 ns (shift) | r13 |
+| hold, SS and FF | 0 | +31.1 / +11.4 ps (func), +31.1 / +2.9 ps (shift) | r13 |
+| ECO: setup against release 1.0 | at most 5 ps under +35.1 ps | +35.1 ps | r13 |
+| ECO: start cells moved | 0 | 0 | r13, frozen check |
+| ECO: cells added and removed | at most 60 and 20 | 53 and 15 (0 resized, 161 nets rerouted) | r13, frozen check |
+| ECO: ports, pins, pin order, outline, clock tree | unchanged | unchanged | r13, frozen check |
+| word-clock insertion delay from the macro pin | 350 ps | 255.6 ps (SS), 165.6 ps (FF) | r13, word-clock script |
+| word-clock skew | 80 ps | 20.7 ps (SS), 18.6 ps (FF) | r13, word-clock script |
+| port registers from the mean arrival | 50 ps (wclk), 125 ps (hclk) | 11.5 ps (wclk), 1.9 ps (hclk) | r13 |
+| ADC samples to capture flops, setup and hold | 0 | +476.3 / +367.6 ps (SS), +547.3 / +354.2 ps (FF) | r13, macro-interface script |
+| SRAM pins, setup and hold (estimate) | 0 | worst +112.8 / +187.8 ps (SS), +259.4 / +65.7 ps (FF) | r13, macro-interface script |
+| SLVT share | 35% of cells | 10.4% | r13 |
+| static drop per rail | 2% | 0.40% VDD, 0.54% VSS (3.75 mV) | r13 |
+| static drop at the ADC supply pins | 1% | 0.29% (2.02 mV VDD, 1.87 mV VSS) | r13, ADC drop script |
+| outline | 229.824 x 153.090 um, 35,183 to 35,185 um2 | 35,184 um2 | r13 |
+| utilization at global placement | 53 +/- 1% | 53.47% (final 53.85%) | r13 |
+| cells | about 50,000 planned | 36,949 synthesized at TAPS = 10, 40,927 placed; nothing padded | r13 |
+| router and DRC violations | 0 | 0 and 0 | r13 |
+| LVS | clean | pass | r13 |
+| mutants | 85% and 70% | 90% and 85% by the bench alone, 100% and 85% with the gate watchers | r13 |
+| coverage | 90% of lines and branches | 98.8% and 96.9% | r13 |
+| power (workload, TT) | none | 51.5 mW, of which memories and ADC 33.4 mW (estimate) | r13 |
 
 ## Release
 
 | Release | Commit | Run | Result |
 |---|---|---|---|
 | 1.0 | 80ca30a | r10, `make signoff` and `make handoff` from a clean checkout | SIGNOFF PASS, every own script passed |
-| 1.1 | to be recorded | r13, the same from a clean checkout | not yet run |
+| 1.1 | e1fb724 | r13, `make signoff` and `make handoff` from a clean checkout | SIGNOFF PASS for both configurations, every own script passed |
 
 The hand-off views of the release (`make handoff`, into `build/eco1/handoff/`)
 are the merged GDS, a LEF abstract, Liberty models at SS, TT and FF, the
