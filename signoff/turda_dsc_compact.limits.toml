@@ -69,4 +69,5 @@ min = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 27300.0
+min = 26998.0
+max = 27001.0
