@@ -22,16 +22,22 @@ include tools/flow.mk
 # A derivative (make VARIANT=compact ...) lays out the netlist of the released ECO in a
 # floorplan of its own: the ECO's sources and synthesis, release 1.0's layout stages, and
 # the settings of flow/variants/NAME.tcl, in a folder of its own.
+# A derivative with sources of its own (make VARIANT=low_power ...) synthesizes a patched
+# copy of them, the patches of the folders in VARIANT_PATCHES_NAME applied in turn, and
+# its settings may read those of another derivative (VARIANT_BASE_NAME).
 ECO ?=
 VARIANT ?=
 RELEASE_ECO := eco1
-RELEASE_VARIANTS := compact
+RELEASE_VARIANTS := compact low_power
+VARIANT_PATCHES_low_power := eco/$(RELEASE_ECO) low_power
+VARIANT_BASE_low_power := compact
 ifneq ($(VARIANT),)
 BUILD := build/$(VARIANT)
-SOURCE_BUILD := build/$(RELEASE_ECO)
+VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT))
+SOURCE_BUILD := $(if $(VARIANT_PATCHES),$(BUILD),build/$(RELEASE_ECO))
 DESIGN_JSON := $(SOURCE_BUILD)/design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(VARIANT).toml
-VARIANT_SETTINGS := flow/variants/$(VARIANT).tcl
+VARIANT_SETTINGS := $(foreach name,$(VARIANT_BASE_$(VARIANT)) $(VARIANT),flow/variants/$(name).tcl)
 else ifeq ($(ECO),)
 BUILD := build
 SOURCE_BUILD := $(BUILD)
@@ -101,6 +107,7 @@ endef
 synth: $(NETLIST)
 
 ifneq ($(VARIANT),)
+ifeq ($(VARIANT_PATCHES),)
 
 # a derivative's netlist is the released ECO's synthesis
 $(NETLIST): FORCE
@@ -108,6 +115,32 @@ $(NETLIST): FORCE
 	$(MAKE) VARIANT= ECO=$(RELEASE_ECO) synth
 
 else
+
+# a derivative with sources of its own: the patched copy first, then its synthesis in a
+# make of its own, which reads the copy's design description
+.PHONY: sources
+
+SOURCE_INPUTS = design.json rtl/* tb/* models/* $(addsuffix /*.patch,$(VARIANT_PATCHES)) \
+  scripts/eco_sources.py
+
+$(STAMPS)/sources: FORCE
+	$(call stamp,$(SOURCE_INPUTS),python3 scripts/eco_sources.py $(VARIANT) $(VARIANT_PATCHES),patch --version | head -1)
+
+$(BUILD)/design.json: $(STAMPS)/sources
+	python3 scripts/eco_sources.py $(VARIANT) $(VARIANT_PATCHES)
+
+sources: $(BUILD)/design.json
+
+ifeq ($(SOURCES_READY),)
+$(NETLIST): FORCE
+	$(MAKE) sources
+	$(MAKE) SOURCES_READY=1 synth
+endif
+
+endif
+endif
+OWN_SYNTH := $(if $(VARIANT),$(if $(VARIANT_PATCHES),$(SOURCES_READY)),yes)
+ifneq ($(OWN_SYNTH),)
 
 SYNTH_INPUTS = design.json $(RTL) $(SDC_FUNC) $(ADC_LIB_SLOW) $(ADC_LEF) $(SRAM_LIB) $(SRAM_LEF) \
   $(SIGNOFF_HOME)/sdc.tcl tools/synth.tcl
@@ -459,10 +492,13 @@ check_handoff: eco1
 	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; done
 endif
 
-# the port arcs of these views against those of release 1.1, corner by corner
+# the port arcs of these views against those of the release they derive from (1.1, or the
+# derivative whose settings they read), corner by corner
+COMPARE_BASE := build/$(or $(VARIANT_BASE_$(VARIANT)),$(RELEASE_ECO))/handoff
+
 compare_models: $(HANDOFF_VIEWS)
-	@for tag in ss tt ff; do echo "$$tag: build/$(RELEASE_ECO)/handoff against $(HANDOFF_DIR)"; \
-	  python3 scripts/views/compare_models.py build/$(RELEASE_ECO)/handoff/$(DESIGN)_$$tag.lib \
+	@for tag in ss tt ff; do echo "$$tag: $(COMPARE_BASE) against $(HANDOFF_DIR)"; \
+	  python3 scripts/views/compare_models.py $(COMPARE_BASE)/$(DESIGN)_$$tag.lib \
 	    $(HANDOFF_DIR)/$(DESIGN)_$$tag.lib || exit 1; done
 
 check_handoff_views: $(HANDOFF_VIEWS)

@@ -10,7 +10,7 @@ set session [setting_from_env DSC_ECO_SESSION stage]
 set mode [setting_from_env DSC_MODE func]
 set design_file [setting_from_env DSC_ECO_DESIGN $input_db]
 set mode_sdcs [dict create func $sdc_files shift $shift_sdc_files]
-set mode_hold_margins [dict create func $hold_margin shift $shift_hold_margin]
+set mode_hold_margins [dict create func $hold_margin shift $routed_shift_hold_margin]
 
 # Every session extracts the database that it reads, with the rules that the final stage
 # uses, so that slack before and after the ECO is read as sign-off reads it.

@@ -194,6 +194,7 @@ foreach vt $vt_flavors {
 set setup_margin 10
 set hold_margin 10
 set shift_hold_margin 15
+set routed_shift_hold_margin $shift_hold_margin
 
 # Electrical repair keeps 10% under the limits, since the routed wires and sign-off's own
 # extraction raised one scan input's slew 5 ps over the 320 ps limit where the estimate

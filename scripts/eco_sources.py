@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Patched copy of the released sources for an ECO, and its design description.
+"""Patched copy of the released sources for an ECO or a derivative, and its design description.
 
-The released rtl/, tb/, models/ and design.json are copied into build/ECO/src, each patch
-of eco/ECO is applied there in name order, and build/ECO/design.json names the copies.
+The released rtl/, tb/, models/ and design.json are copied into build/NAME/src, the patches
+of each folder given (eco/NAME by default) are applied there, folder by folder and in name
+order within a folder, and build/NAME/design.json names the copies.
 """
 import glob
 import json
@@ -13,13 +14,17 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: eco_sources.py ECO")
-    eco = sys.argv[1]
-    patches = sorted(glob.glob(os.path.join("eco", eco, "*.patch")))
-    if not patches:
-        sys.exit(f"eco/{eco} holds no patch")
-    build = os.path.join("build", eco)
+    if len(sys.argv) < 2:
+        sys.exit("usage: eco_sources.py NAME [PATCH_FOLDER...]")
+    name = sys.argv[1]
+    folders = sys.argv[2:] or [os.path.join("eco", name)]
+    patches = []
+    for folder in folders:
+        found = sorted(glob.glob(os.path.join(folder, "*.patch")))
+        if not found:
+            sys.exit(f"{folder} holds no patch")
+        patches += found
+    build = os.path.join("build", name)
     source = os.path.join(build, "src")
     shutil.rmtree(source, ignore_errors=True)
     os.makedirs(source)

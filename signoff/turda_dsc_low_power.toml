@@ -1,0 +1,19 @@
+include = ["signoff/turda_dsc_low_power.limits.toml", "signoff/turda_dsc.common.toml"]
+name = "turda_dsc_low_power"
+design = "build/low_power/design.json"
+patience = 3
+
+# Release 1.3 synthesizes the sources of release 1.1 with register clock gates added and
+# lays them out in the floorplan of release 1.2.
+[files]
+synth = "build/low_power/synth/turda_dsc.v"
+def = "build/low_power/pnr/6_final.def"
+gds = "build/low_power/pnr/6_final.gds"
+
+# clock-gate and event FIFO rules checked inside the design, on RTL only (the netlist
+# flattens the units)
+[[extra_bench]]
+top = "tb_turda_dsc"
+files = ["build/low_power/src/tb/adc_feed_pkg.sv", "build/low_power/src/tb/dsc_ref_pkg.sv", "build/low_power/src/tb/dsc_check_pkg.sv", "build/low_power/src/tb/dsc_gate_watch.sv", "build/low_power/src/tb/tb_turda_dsc.sv"]
+plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates", "+test=classify_adjacent +gates"]
+timescale = "1ns/1ps"
