@@ -13,6 +13,8 @@ PNR_RUN = laypnr -exit -no_init -no_splash -threads $(PNR_THREADS)
 # simulator
 SIM_VERSION = poppy --version
 SIM_RUN = poppy sim
+# gate-level run that writes the SAIF activity of one scope
+SIM_ACTIVITY = tools/activity.sh
 
 # equivalence check of the placed netlist against the RTL
 EQUIV_VERSION = eqcheck --version; gatesyn --version; laypnr --version
