@@ -88,7 +88,7 @@ export DSC_ADC_LIB_FAST := $(abspath $(ADC_LIB_FAST))
 export DSC_PNR_DIR := $(abspath $(PNR_DIR))
 export DSC_THREADS := $(PNR_THREADS)
 
-.PHONY: tools views check_views model picture eco_picture maps synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
+.PHONY: tools views check_views model picture eco_picture maps power_split synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
 
 tools:
 	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
@@ -302,6 +302,31 @@ maps: $(PLACE_DB)
 	@cat $(BUILD)/maps/$(MAPS_STAGE).maps.txt
 	python3 scripts/targets/regions.py $(PNR_DIR)/$(MAPS_STAGE).def $(CELL_LEFS) $(SRAM_LEF) $(ADC_LEF) \
 	  | tee $(BUILD)/maps/$(MAPS_STAGE).regions.txt
+
+# power of the final layout in the workload at TT, by group and by unit, with the register
+# gating budget: activity from the final netlist in the bench's workload run, as sign-off
+# takes it, then power per instance. The layout is read as it stands and not rebuilt.
+POWER_DIR := $(BUILD)/power
+POWER_BENCH_ARGS := +test=workload +period_ns=2.5
+POWER_SEED := 1
+
+power_split:
+	@for file in $(FINAL_DB) $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef $(DESIGN_JSON); do \
+	  test -f $$file || { echo "FAIL power_split: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(POWER_DIR)
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/targets/kit_cells.py $(POWER_DIR)/cells.v
+	python3 scripts/power/split.py files --design-json $(DESIGN_JSON) --netlist $(PNR_DIR)/6_final.v \
+	  --cells $(POWER_DIR)/cells.v > $(POWER_DIR)/files.f
+	$(SIM_ACTIVITY) $(POWER_DIR)/files.f tb_turda_dsc $(POWER_SEED) $(POWER_DIR)/activity.saif tb_turda_dsc.dut \
+	  $(POWER_BENCH_ARGS) > $(POWER_DIR)/sim.log 2>&1 || { tail -20 $(POWER_DIR)/sim.log; exit 1; }
+	@grep -E '^(FIGURE|BENCH)' $(POWER_DIR)/sim.log || true
+	@grep -q '^BENCH PASS' $(POWER_DIR)/sim.log || { echo "FAIL power_split: the workload did not pass"; exit 1; }
+	python3 scripts/power/split.py nets $(POWER_DIR)/activity.saif --scope tb_turda_dsc/dut > $(POWER_DIR)/nets.tsv
+	DSC_POWER_DIR=$(abspath $(POWER_DIR)) $(PNR_RUN) scripts/power/instances.tcl > $(POWER_DIR)/power.log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/power.log; exit 1; }
+	python3 scripts/power/split.py report $(POWER_DIR) --config $(SIGNOFF_CONFIG)
 
 check_floorplan: $(PLACE_DB)
 	DSC_CHECK_DESIGN=$(PLACE_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
