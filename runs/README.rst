@@ -207,4 +207,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 1 track
      - 0
      - 42,340 cells, 69.9%, 27,000 um2 die
-
+   * - r18, power split of release 1.2
+     - fbf5fb5 (layout of r17)
+     - final layout measured: 51.36 mW in the workload at TT (sign-off 51.20)
+     - +47.7 (r17)
+     - 0
+     - +39.7 / +14.9; shift +39.7 / +14.9 (r17)
+     - 1 track
+     - 0
+     - 42,340 cells, 69.9%, 27,000 um2 die
