@@ -108,10 +108,14 @@ foreach inst [$block getInsts] {
   }
 }
 set in_band [expr {abs($utilization - $utilization_target) <= $utilization_tolerance + 1e-9}]
-result [expr {$used_area > 0 && $in_band}] utilization \
-  [format "%.2f%% at global placement, target %.0f +/- %.0f%%, %.2f%% in this layout" \
-    [expr {100 * $utilization}] [expr {100 * $utilization_target}] \
-    [expr {100 * $utilization_tolerance}] [expr {100 * $layout_area / $core_size}]]
+set utilization_text [format "%.2f%% at global placement, target %.1f +/- %.1f%%, %.2f%% in this layout" \
+  [expr {100 * $utilization}] [expr {100 * $utilization_target}] \
+  [expr {100 * $utilization_tolerance}] [expr {100 * $layout_area / $core_size}]]
+if {[info exists reference_utilization]} {
+  lassign $reference_utilization reference_name reference_value
+  append utilization_text [format ", %s placed at %.2f%%" $reference_name [expr {100 * $reference_value}]]
+}
+result [expr {$used_area > 0 && $in_band}] utilization $utilization_text
 
 # macros
 set adc_list {}
