@@ -51,7 +51,7 @@ reason = "the slave treats SEQ like NONSEQ, so HTRANS[0] is not needed, and no r
 
 [[crossing]]
 scheme = "other"
-from = ["u_ahb.*", "u_access.*"]
+from = ["u_ahb.*"]
 to = ["scan_out"]
 reason = "scan chain ends; scan_out only shifts in shift mode, where both trees run on scan_clk"
 
@@ -83,7 +83,7 @@ reason = "the macro enable asserts the word reset at once, and the synchronized 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb.eq_eshift", "u_ahb.eq_mu", "u_ahb.n_offset", "u_ahb.seed_adj", "u_ahb.seed_main", "u_ahb.sync_offset", "u_ahb.t_adj", "u_ahb.t_cross", "u_ahb.t_main", "u_ahb.tgt_aa", "u_ahb.tgt_am", "u_ahb.tgt_ma", "u_ahb.tgt_mm", "u_ahb.ctrl_adapt"]
-to = ["u_shadow.settings", "u_shadow.lms_active"]
+to = ["u_shadow.settings"]
 reason = "settings are copied when the synchronized RUN rise is seen, and writes to them end with ERROR while RUN is 1"
 
 [[crossing]]

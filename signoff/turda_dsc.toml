@@ -13,3 +13,17 @@ top = "tb_turda_dsc"
 files = ["tb/adc_feed_pkg.sv", "tb/dsc_ref_pkg.sv", "tb/dsc_check_pkg.sv", "tb/dsc_gate_watch.sv", "tb/tb_turda_dsc.sv"]
 plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates"]
 timescale = "1ns/1ps"
+
+# Chains that end on the word access unit, and the adapt setting's path into the LMS run
+# flag, which synthesis keeps in this netlist: the low-power netlist has neither.
+[[crossing]]
+scheme = "other"
+from = ["u_access.*"]
+to = ["scan_out"]
+reason = "scan chain ends; scan_out only shifts in shift mode, where both trees run on scan_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.ctrl_adapt"]
+to = ["u_shadow.lms_active"]
+reason = "the adapt setting is taken with the other settings when the synchronized RUN rise is seen, and writes to it end with ERROR while RUN is 1"
