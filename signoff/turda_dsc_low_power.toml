@@ -11,9 +11,10 @@ def = "build/low_power/pnr/6_final.def"
 gds = "build/low_power/pnr/6_final.gds"
 
 # clock-gate and event FIFO rules checked inside the design, on RTL only (the netlist
-# flattens the units)
+# flattens the units). The held-record run stands here because design.json holds the
+# twelve bench runs that sign-off allows.
 [[extra_bench]]
 top = "tb_turda_dsc"
-files = ["build/low_power/src/tb/adc_feed_pkg.sv", "build/low_power/src/tb/dsc_ref_pkg.sv", "build/low_power/src/tb/dsc_check_pkg.sv", "build/low_power/src/tb/dsc_gate_watch.sv", "build/low_power/src/tb/tb_turda_dsc.sv"]
-plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates", "+test=classify_adjacent +gates"]
+files = ["build/low_power/src/tb/adc_feed_pkg.sv", "build/low_power/src/tb/dsc_ref_pkg.sv", "build/low_power/src/tb/dsc_check_pkg.sv", "build/low_power/src/tb/dsc_gate_watch.sv", "build/low_power/src/tb/dsc_power_gate_watch.sv", "build/low_power/src/tb/tb_turda_dsc.sv"]
+plusargs = ["+test=adapt +gates", "+test=wreset +gates", "+test=disable +gates", "+test=classify_adjacent +gates", "+test=held_record +gates"]
 timescale = "1ns/1ps"
