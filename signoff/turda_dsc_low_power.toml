@@ -11,8 +11,7 @@ def = "build/low_power/pnr/6_final.def"
 gds = "build/low_power/pnr/6_final.gds"
 
 # clock-gate and event FIFO rules checked inside the design, on RTL only (the netlist
-# flattens the units). The held-record run stands here because design.json holds the
-# twelve bench runs that sign-off allows.
+# flattens the units). held_record ends with a scan_en step for the register-gate watcher.
 [[extra_bench]]
 top = "tb_turda_dsc"
 files = ["build/low_power/src/tb/adc_feed_pkg.sv", "build/low_power/src/tb/dsc_ref_pkg.sv", "build/low_power/src/tb/dsc_check_pkg.sv", "build/low_power/src/tb/dsc_gate_watch.sv", "build/low_power/src/tb/dsc_power_gate_watch.sv", "build/low_power/src/tb/tb_turda_dsc.sv"]
