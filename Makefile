@@ -386,6 +386,12 @@ ci:
 	$(MAKE) VARIANT=compact place
 	$(MAKE) VARIANT=compact check_floorplan
 	$(MAKE) VARIANT=compact early
+	$(MAKE) VARIANT=low_power sources
+	$(MAKE) VARIANT=low_power bench
+	$(MAKE) VARIANT=low_power place
+	$(MAKE) VARIANT=low_power check_floorplan
+	$(MAKE) VARIANT=low_power equiv
+	$(MAKE) VARIANT=low_power early
 
 # the patched copy of the sources for an ECO, and the ECO on the released final database
 .PHONY: eco1_sources eco1
