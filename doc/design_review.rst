@@ -9,7 +9,9 @@ severity, the change that was made, and the test or run that covers it.
 Rows R1 to R15 come from the first review and rows S1 to S5 from a second
 review of the same architecture. Rows D1 to D5 come from a review of the plan
 of the compact derivative (release 1.2), and rows E1 to E4 from findings on
-the derivative's layouts as built (runs r14 to r16). Rows T1 to T4 come from a review of the clock
+the derivative's layouts as built (runs r14 to r16). Rows P1 to P5 come from
+a review of the plan of the low-power derivative (release 1.3), and rows F1 to
+F5 from findings on its sources and layouts as built (runs r18 to r20). Rows T1 to T4 come from a review of the clock
 tree as built, with its one gate per enable at the root instead of one per
 branch tap, its trunk layers and the position of its test mux. Every case
 held, and the fixes are part of the interface specification and the
@@ -370,4 +372,103 @@ sign-off run r09.
      - None in the layout: the interface margins stay positive, and the
        integration notes give the derivative's port budgets.
      - sign-off slack and clocks (r16); listed among the known weaknesses
+   * - P1
+     - Removing the shift-mode hold checks from the functional inputs would
+       fail sign-off. The kit's SDFHx1 keeps an unconditional hold check on D
+       beside the two that scan enable conditions, and sign-off keeps a
+       clocked port's hold check. Cutting them in the shared shift
+       constraints would also move the exceptions of 1.0, 1.1 and 1.2.
+     - serious
+     - The checks stay. Only the routed shift-hold repair margin changes, to
+       5 ps, in the low-power block's own settings, above the 1.2 ps by which
+       sign-off read FF hold below the flow in r15 and r16.
+     - sign-off slack in shift mode at every corner (r20: +12.4 / +11.3 ps at
+       SS / FF); the 1.0, 1.1 and 1.2 rebuilds compared with their released
+       DEF and netlists (1.2 byte-identical after the change of the shared
+       ECO script; 1.0 and 1.1 in the release run)
+   * - P2
+     - Gates take utilization below the 1.2 band of 70 +/- 1%: each hold
+       multiplexer that a gate replaces frees area, and the frozen outline
+       can't follow.
+     - serious
+     - The 1.3 floorplan check takes its band from its own first placement,
+       69.0 +/- 1.0% around 68.98%, and reports 1.2's 69.07% beside it. Every
+       other floorplan figure is held.
+     - the floorplan check of the low-power block, in CI and on the final
+       layout
+   * - P3
+     - A gate that opens in the word reset over registers without a reset
+       would load them with zeros. A record read in the first fabric cycles
+       after a word reset would then hit the tag and return 0 with OKAY, and
+       the event data would change in the reset.
+     - serious
+     - Only gates whose registers all have a synchronous reset open in the
+       reset. The 13 gates over the holding register, the SRAM read data,
+       the event data and the other unreset registers stay closed.
+     - ``records`` with ``+held_record``, which fails on a 1.1 copy whose
+       holding register or event output loads zero in reset; the register-gate
+       watcher's reset rule in every ``+gates`` run
+   * - P4
+     - The locked testbench counts clock-gate cells by path and requires 1,
+       1, 1 and 16 of the free, run, LMS and memory gates, filing any path
+       with ``u_sram_`` as a memory gate, so a gate inside ``u_sram_port``
+       would fail every gate-level run.
+     - serious
+     - The new gates sit in ``u_clkrst`` under names that contain none of the
+       four strings. Their own rules have a watcher in the bench patch.
+     - every ``+gates`` run and the gate-level bench runs of sign-off (r20);
+       the mutant check (r20: 29 of 30 and 17 of 20 with the gate bench)
+   * - P5
+     - Leakage at TT is tens of nW a cell and the hold buffers barely toggle,
+       so threshold recovery and hold-buffer savings can't reach the goal.
+     - serious
+     - The goal is 49.5 mW, budgeted from register gating alone out of the
+       measured split (r18: at most 2.35 mW from seven units).
+     - the power split before and after (r18: standard-cell leakage 46 uW;
+       r19: 2.50 mW saved); the sign-off power goal (r20: 48.69 mW)
+   * - F1
+     - Two crossing entries of the configurations' common part matched
+       nothing in the 1.3 netlist: no scan chain ends on the word access unit
+       any more, and synthesis dropped the unused term of the adapt setting in
+       ``u_shadow.lms_active``. Sign-off's crossing check failed (r20).
+     - minor
+     - Both entries moved into the 1.0, 1.1 and 1.2 configurations, whose
+       netlists keep them. The function is unchanged.
+     - the crossing check on all four netlists
+   * - F2
+     - The equivalence tool can't prove the 1.3 RTL equal to the 1.1 RTL:
+       the 19 new gate latches have no partner in 1.1, so it pairs nothing or
+       finds no register relation, in every mode tried, without finding a
+       difference.
+     - minor
+     - The 1.1 function is shown by the locked testbench's cycle-exact runs
+       on the 1.3 sources and on every 1.3 netlist, with the bench additions
+       that tell a wrong gate from a right one.
+     - the sign-off bench and gate-level runs; section Low-power derivative of
+       the specification
+   * - F3
+     - Stuck at 1, the enables of ``u_cg_dmap_codes``, ``u_cg_dmap_state`` and
+       ``u_cg_class_count`` change only the power: each of their registers
+       keeps its own load condition behind the gate, so an extra edge reloads
+       the same value.
+     - minor
+     - A test that sees such a gate open when its unit is idle.
+     - hand-made mutants of the 19 enables
+   * - F4
+     - The event FIFO entries took ``evt_ready`` through their hold
+       multiplexers and so counted as port registers of the word clock.
+       Through a gate's enable they don't: sign-off counts 55 port registers
+       in place of 279, and times the enables as clock-gating checks.
+     - minor
+     - None needed. The remaining port registers lie within 17.2 ps of the
+       mean (limit 50 ps).
+     - sign-off clocks and slack (r20)
+   * - F5
+     - The synthesis of the 1.3 sources took about 2,000 more SLVT cells in
+       the LMS unit, which the patch does not touch, for no request of the
+       design.
+     - minor
+     - None: the share is 11.9% against a limit of 35%, and standard-cell
+       leakage at TT is 57 uW in all.
+     - the SLVT script and the power split (r19)
 

@@ -596,6 +596,92 @@ What changes for the SoC against 1.1:
 * Unchanged: the function, the register map, the software sequence, the
   scan chains' count and order of ports, the modes and their constraints.
 
+Release 1.3
+-----------
+
+Release 1.3 is a low-power derivative of release 1.2: the same function,
+cycle for cycle at every port, the same outline, pins, keep-outs, supply
+mesh and port clocks, with register clock gates inside. The specification's
+section Low-power derivative gives the gates and the power split. The
+figures here come from runs r19 and r20 and the hand-off views of ``make
+handoff`` (``build/low_power/handoff/``, the same files as for 1.1 and 1.2).
+
+What changes for the SoC against 1.2:
+
+* Power: the block draws 48.7 mW in the sustained workload at TT (51.2 mW in
+  1.2), memories and ADC included (estimate), within the goal of 49.5 mW.
+* Nothing at the boundary: the outline, the LEF's pins and obstructions, the
+  ADC's corner and halo, the supply mesh, the modes and their constraints,
+  the register map, the software sequence and the scan ports are those of
+  1.2. The drop allowances stay as given for 1.2: the block's own drop is
+  0.62% (VSS) and 0.48% (VDD), and 0.29% at the ADC supply pins.
+* Clocks: the same structure and port clocks. The word-clock tree takes
+  257.6 ps at SS and 168.8 ps at FF to its latest sink; the forwarded clocks
+  leave 33.7 ps (``servo_clk``) and 31.3 ps (``evt_clk``) after the
+  registers' mean at SS.
+* Timing models: new models, netlists, SPEF and GDS, since the netlist and the
+  placement are new. The locked port budgets are unchanged and sign-off meets
+  them at every corner. The table gives the worst arc of each kind at SS and
+  FF against 1.2, from ``make VARIANT=low_power compare_models`` (ps; a setup
+  or hold figure is what the block asks of the SoC, a delay is clock to
+  output).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports, arc
+       - 1.2, SS
+       - 1.3, SS
+       - 1.2, FF
+       - 1.3, FF
+     * - AHB outputs, delay from ``hclk``
+       - 553.1
+       - 528.2
+       - 260.9
+       - 247.8
+     * - AHB inputs, setup to ``hclk``
+       - 543.5
+       - 521.4
+       - 264.9
+       - 265.8
+     * - AHB inputs, hold to ``hclk``
+       - -57.0
+       - 12.9
+       - -7.2
+       - 25.1
+     * - event outputs, delay from ``evt_clk``
+       - 341.2
+       - 329.3
+       - 144.0
+       - 140.1
+     * - ``evt_ready``, setup to ``evt_clk``
+       - 378.2
+       - 405.0
+       - 220.8
+       - 217.3
+     * - servo inputs, setup to ``servo_clk``
+       - 426.3
+       - 366.1
+       - 212.9
+       - 181.1
+     * - servo inputs, hold to ``servo_clk``
+       - -138.6
+       - -129.2
+       - -72.6
+       - -73.6
+     * - ``hresetn``, setup to ``hclk``
+       - 188.4
+       - 124.7
+       - 83.3
+       - 57.9
+
+  The AHB inputs ask hold again (12.9 ps at SS, 25.1 ps at FF), as in 1.1
+  (80.6 and 66.1 ps). In 1.2 the timing ECO stage's 1,034 shift-mode hold
+  buffers sat on those inputs, and 1.3 needs none. ``evt_ready``, which
+  now also reaches the enables of the event FIFO's gates, asks 26.8 ps more
+  setup at SS. The other arcs move with the new netlist and placement, and
+  the cause of each move was not traced.
+
 Software sequence
 -----------------
 

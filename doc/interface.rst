@@ -750,3 +750,12 @@ Revisions
      - A media defect whose energy fell mainly on the adjacent track was coded
        10 or 00, and it advanced the offset run count toward a false
        reader-offset fault.
+   * - 1.2
+     - None at the ports. A smaller outline and new pin positions (integration
+       notes).
+     - A smaller slot in the SoC.
+   * - 1.3
+     - None at the ports: every port, register, response and event is that of
+       1.1, cycle for cycle. Register clock gates replace hold multiplexers
+       inside the block.
+     - The power budget of the scanner's slot fell below what 1.2 draws.

@@ -804,6 +804,310 @@ that the timing ECO stage adds in shift mode (run r15; design review, row
 E3). The drop stays within its limits, below the
 plan's estimate of about 0.7%.
 
+Low-power derivative (release 1.3)
+----------------------------------
+
+Release 1.3 is the function of release 1.1, cycle for cycle at every port, in
+the outline and floorplan of release 1.2, with 19 register clock gates in
+place of hold multiplexers. It is a synthesis of the 1.1 sources with the
+patch ``low_power/rtl.patch`` applied to a copy (``make VARIANT=low_power
+sources``). Its settings are those of 1.2, read first, and
+``flow/variants/low_power.tcl``. It builds in ``build/low_power/`` and its
+sign-off configuration is ``signoff/turda_dsc_low_power.toml``. Nothing
+changes at the ports, in the constraints or in the shared layout settings.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is a ``clock_gate`` instance in ``u_clkrst``, fed from the
+word-clock root beside ``u_gate_free`` and opened by ``scan_en`` in shift mode.
+Each unit passes the load condition of its registers up (``*_clk_en``) and
+takes the gated clock down. A gate whose registers all have a synchronous
+reset also opens while the word reset is asserted. A gate over registers
+without a reset leaves the reset out of its enable, so it stays closed in the
+reset as the multiplexer held those registers, and a word reset changes
+nothing that the fabric or the event port can still read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable (signals of the unit)
+     - Registers
+     - Count
+     - In word reset
+   * - ``u_cg_stats_acc``
+     - ``win_valid | wedge_end``
+     - statistics accumulators of the current pass
+     - 161
+     - open
+   * - ``u_cg_stats_pass``
+     - ``wedge_end``
+     - statistics of the pass being written back
+     - 170
+     - closed
+   * - ``u_cg_stats_write``
+     - ``rvalid``
+     - record write data and quarter
+     - 66
+     - closed
+   * - ``u_cg_port_read``
+     - ``|read_sel[0] | |read_sel[1]``
+     - SRAM port read data of both groups
+     - 128
+     - closed
+   * - ``u_cg_access_request``
+     - ``take``
+     - word-side copy of the request
+     - 30
+     - closed
+   * - ``u_cg_access_rdata``
+     - ``word_state`` in a drop-count read or a coefficient read
+     - ``rdata32``
+     - 32
+     - closed
+   * - ``u_cg_access_hold``
+     - ``word_state == WORD_RECORD && rec_qvalid``
+     - 256-bit holding register
+     - 256
+     - closed
+   * - ``u_cg_event_array``
+     - ``to_array``
+     - event FIFO entries
+     - 224
+     - closed
+   * - ``u_cg_event_out``
+     - ``from_array | (push & ~to_array)``
+     - event output register (``evt_data``)
+     - 32
+     - closed
+   * - ``u_cg_event_drop``
+     - ``post_p2 & full & (drop_count != 16'hFFFF)``
+     - event drop count
+     - 16
+     - open
+   * - ``u_cg_dmap_codes``
+     - ``win_valid | issue``
+     - defect-map code packer
+     - 64
+     - open
+   * - ``u_cg_dmap_wedge``
+     - ``part_full | (wedge_end & ~write_pending)``
+     - wedge of the part being written
+     - 9
+     - closed
+   * - ``u_cg_dmap_state``
+     - ``issue | part_full | wedge_end``
+     - packer state
+     - 8
+     - open
+   * - ``u_cg_class_window``
+     - ``accept``
+     - classifier's window copy
+     - 88
+     - closed
+   * - ``u_cg_class_pending``
+     - ``last``
+     - pending window index and wedge
+     - 16
+     - closed
+   * - ``u_cg_class_wedge``
+     - ``start_now``
+     - ``wedge_id``
+     - 9
+     - closed
+   * - ``u_cg_class_end``
+     - ``closing``
+     - ``end_wedge``
+     - 9
+     - closed
+   * - ``u_cg_class_count``
+     - ``start_now | last``
+     - window counter
+     - 8
+     - open
+   * - ``u_cg_shadow_settings``
+     - ``run_take``
+     - settings copy taken at a run start
+     - 227
+     - open
+
+The 19 gates close 1,553 registers, and ``u_gate_free`` keeps 610 registers,
+among them the 186 falling-edge bus registers and the 72 of the capture
+strip, whose timing is fixed. The LMS accumulators stay behind ``u_gate_lms``
+alone: with the workload's ESHIFT of 2 a bank's update term is zero in at
+most about a quarter of the cycles, worth at most about 0.25 mW.
+
+Five gates (``u_cg_port_read``, ``u_cg_access_hold``, ``u_cg_event_array``,
+``u_cg_dmap_codes``, ``u_cg_dmap_state``) open when any of their registers
+loads, and each register keeps its own select behind the gate. A gate per
+array element would give elements of one array clocks of their own, or drive
+fewer than 8 registers. Every other enable is the select that the multiplexer
+had. The enables of ``u_cg_event_array`` and ``u_cg_event_out`` depend on the
+``evt_ready`` input, as the selects did. Every other enable comes from
+word-clock registers, one to about four gate levels deep.
+
+A gate's enable must arrive before its own clock, which is earlier than its
+registers' by the depth of its subtree. Sign-off times each enable as a
+clock-gating check at both corners. The tree builder gives each gate a
+balanced subtree of its own. The placer put every gate next to its
+registers, for example the statistics gates at x = 158 to 170 um, y = 95 to
+99 um.
+
+Floorplan and layout settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, SRAM pairs, fences, pins, straps and keep-outs are those of 1.2,
+and the floorplan check holds them. Gates take the place of hold multiplexers,
+so the same outline is filled less: 68.98% at global placement against 69.07%
+(run r19). The check centres the block's band on its own first placement,
+69.0 +/- 1.0%, and reports 1.2's figure beside it.
+
+The timing ECO stage repairs shift-mode hold on the routed layout to 5 ps, where
+the shared settings keep 15 ps for placement estimates. Sign-off read FF hold
+1.2 ps below the flow's figure in runs r15 and r16, so 5 ps leaves room for
+it. The shift-mode constraints and shared settings stay as released. In run r19
+no mode missed at any corner after routing, so the stage added no buffer, where
+1.2 added 1,034.
+
+Power split before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make VARIANT=compact power_split`` and ``make VARIANT=low_power power_split``
+run the final netlist in the workload and take the power of every instance
+at TT (runs r18 and r19). The memories and the ADC are an estimate that no
+design change moves. Sign-off reads 51.20 mW for 1.2 (r17) and 48.69 mW for
+1.3 (r20), against the goal of at most 49.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 1.2 (r18)
+     - Release 1.3 (r19)
+   * - clock network
+     - 3.073
+     - 2.433
+   * - registers
+     - 8.390
+     - 6.487
+   * - combinational
+     - 6.481
+     - 6.512
+   * - memories and macro (estimate)
+     - 33.372
+     - 33.372
+   * - leakage of standard cells
+     - 0.046
+     - 0.057
+   * - total
+     - 51.362
+     - 48.861
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (mW)
+     - Registers gated
+     - Release 1.2 (r18)
+     - Release 1.3 (r19)
+   * - u_stats
+     - 397 of 404
+     - 0.504
+     - 0.015
+   * - u_event
+     - 272 of 348
+     - 0.500
+     - 0.114
+   * - u_access
+     - 318 of 379
+     - 0.466
+     - 0.093
+   * - u_shadow
+     - 227 of 250
+     - 0.377
+     - 0.031
+   * - u_class
+     - 130 of 178
+     - 0.239
+     - 0.097
+   * - u_dmap
+     - 81 of 81
+     - 0.093
+     - 0.002
+   * - u_sram_port
+     - 128 of 499
+     - 0.696
+     - 0.586
+   * - shared clock tree
+     -
+     - 1.299
+     - 0.609
+   * - u_clkrst, with the gates
+     -
+     - 0.111
+     - 0.279
+
+The budget fixed before the change (r18) was 2.35 mW at most from the seven
+units, by their registers' present power. They gave 1.94 mW, and the shared
+tree 0.69 mW more, because each gate takes the buffers below it off the
+free-running branch.
+
+Timing and power as built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures of run r20 beside those of release 1.2 (run r17).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - power, workload at TT
+     - 51.2 mW
+     - 48.7 mW
+   * - setup, func, SS
+     - +47.7 ps
+     - +38.7 ps
+   * - hold, func, SS / FF
+     - +39.7 / +14.9 ps
+     - +33.5 / +11.3 ps
+   * - hold, shift, SS / FF
+     - +39.7 / +14.9 ps
+     - +12.4 / +11.3 ps
+   * - word-clock insertion, SS / FF
+     - 249.7 / 162.9 ps
+     - 257.6 / 168.8 ps
+   * - word-clock skew, SS / FF
+     - 23.7 / 18.7 ps
+     - 25.1 / 19.9 ps
+   * - word-clock port registers from the mean arrival, SS
+     - 8.4 ps
+     - 17.2 ps
+   * - forwarded clocks after the mean, SS (flow)
+     - 35.9 / 43.1 ps
+     - 33.7 / 31.3 ps
+   * - static drop, VDD / VSS
+     - 0.52% / 0.62%
+     - 0.48% / 0.62%
+   * - static drop at the ADC supply pins
+     - 0.29%
+     - 0.29%
+   * - cells placed, cell area
+     - 42,340, 6,088.5 um2
+     - 40,888, 5,984.1 um2
+   * - hold buffers, of them from the timing ECO stage
+     - 2,068, 1,034
+     - 1,126, 0
+   * - SLVT share
+     - 9.0%
+     - 11.9%
+
+Sign-off counts 55 word-clock port registers, 224 fewer than in 1.2, because
+the event FIFO entries now take ``evt_ready`` through their gate's enable
+rather than through a multiplexer.
+
 Verification
 ------------
 
@@ -905,6 +1209,44 @@ configuration. It adds ``+gates`` to the runs ``adapt``, ``wreset`` and
 pointer wraps twice, and then also requires every watcher to be bound. It runs on the
 RTL only, because the gate-level simulation flattens the clock-gate cells. The
 sign-off mutant check counts this bench, but not at a release.
+
+Release 1.3 adds rules for its 19 register gates, which a watcher of their own
+(``tb/dsc_power_gate_watch.sv`` in the bench patch) checks in every ``+gates``
+run. The gate table of section Register clock gates names the gates and their
+reset rule.
+
+* Every register gate passes every word-clock edge while ``scan_en`` is high.
+* Outside shift mode a register gate passes an edge only where its enable,
+  latched while the clock was low, was high.
+* A gate marked open in the word reset passes every edge of it. A gate marked
+  closed passes none from the second edge of the reset on. The first edge may
+  pass, exactly where the 1.1 multiplexer loaded, because the enable is the
+  load condition alone.
+
+The edges that a reset can reach in either order (the third edge after
+``wresetn`` rises, and an edge in the time step in which the reset cause
+changes) are left unjudged. A ``+gates`` run of 1.3 fails unless a watcher is
+bound into each of the 19 gates and the table's 13 closed and 6 open gates
+match. The run ``held_record`` (with ``+gates``) ends with a ``scan_en`` step
+so that the shift rule is exercised.
+
+Two cases of the 1.3 bench patch run inside the design's own runs, because
+design.json already holds the twelve runs that sign-off allows:
+
+* ``records`` with ``+held_record``: 24 times in mid-traffic, with events
+  waiting at the port, a whole record is read, ``wresetn`` is pulsed for 1 to
+  3 ns, and another word of that record is read during or just after the
+  pulse. A read that ends OKAY must return the held word, a read that ends
+  more than four fabric cycles after the reset must end with ERROR, and
+  ``evt_valid`` must stay low and ``evt_data`` unchanged until three word-clock
+  edges after the reset ends.
+* ``adapt`` with ``+settings_copy``: the run is stopped in mid-window with MU
+  written right behind RUN = 0, and every coefficient must match the run's
+  own trajectory at a single cycle, so a settings copy that follows the
+  registers while stopped is seen.
+
+Both pass on the 1.1 sources as on 1.3. ``held_record`` fails on a copy of
+1.1 whose holding register or event output register loads zero in reset.
 
 Mutants
 ~~~~~~~
