@@ -131,6 +131,16 @@ $(BUILD)/design.json: $(STAMPS)/sources
 
 sources: $(BUILD)/design.json
 
+# the derivative's RTL against the released ECO's, unit by unit, by a sequential proof with
+# the open prover, then two wrong copies of the derivative that the proof must reject
+.PHONY: prove_units
+PROVE_DEPTH ?= 16
+
+prove_units: sources
+	$(MAKE) VARIANT= ECO= $(RELEASE_ECO)_sources
+	python3 tests/equivalence/prove.py --gold build/$(RELEASE_ECO)/src --gate $(BUILD)/src \
+	  --build $(BUILD)/prove_units --depth $(PROVE_DEPTH) --jobs $(SYNTH_THREADS) --mutants
+
 ifeq ($(SOURCES_READY),)
 $(NETLIST): FORCE
 	$(MAKE) sources
