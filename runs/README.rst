@@ -216,3 +216,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 1 track
      - 0
      - 42,340 cells, 69.9%, 27,000 um2 die
+   * - r19, unit proofs of release 1.3
+     - ee69071
+     - RTL of release 1.3 proven equal to release 1.1 in eight miters
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
