@@ -36,6 +36,7 @@ MUTANTS = {
 KEPT = {"dsc_pkg", "dsc_clkrst"}
 MACROS = ["sram_256x64", "turda_adc"]
 TIED_LOW = ["scan_en", "test_mode"]
+REGISTER_CELLS = {"ff", "dff", "dffe", "adff", "adffe", "aldff", "aldffe", "sdff", "sdffe", "sdffce", "dlatch"}
 
 
 def source_files(source):
@@ -80,13 +81,19 @@ def read_side(name, source, kept, work):
     ]))
     yosys(script, work / f"{name}.log")
     rtlil = (work / f"{name}.il").read_text()
-    return set(re.findall(r"^\s*wire .*\b(?:input|output|inout) \d+ \\?(\S+)$", rtlil, re.M))
+    ports = set(re.findall(r"^\s*wire .*\b(?:input|output|inout) \d+ \\?(\S+)$", rtlil, re.M))
+    registers = set()
+    for cell_type, body in re.findall(r"^  cell \$(\w+) .*?\n(.*?)^  end$", rtlil, re.M | re.S):
+        output = re.search(r"connect \\Q \\(\S+)", body)
+        if cell_type in REGISTER_CELLS and output:
+            registers.add(output.group(1))
+    return ports, registers
 
 
 def build_miter(unit, gold, gate, work):
     instance, module = UNITS[unit]
-    gold_ports = read_side("gold", gold, module, work)
-    gate_ports = read_side("gate", gate, module, work)
+    gold_ports, gold_registers = read_side("gold", gold, module, work)
+    gate_ports, gate_registers = read_side("gate", gate, module, work)
 
     # a pin with no partner may only be a clock or clock enable of a cut unit, which that
     # unit's own miter covers
@@ -108,7 +115,9 @@ def build_miter(unit, gold, gate, work):
         lines.append("cd ..")
     lines += [
         "opt_clean",
-        "expose -shared -dff gold gate",
+        "select -set pairs " + " ".join(f"{side}/w:{escape(name)}" for side in ("gold", "gate")
+                                        for name in sorted(gold_registers & gate_registers)),
+        "expose -dff @pairs",
         "clk2fflogic",
         "setundef -init -zero",
         "miter -equiv -flatten -make_assert -make_outputs gold gate miter",
