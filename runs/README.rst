@@ -217,7 +217,7 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 42,340 cells, 69.9%, 27,000 um2 die
    * - r19, unit proofs of release 1.3
-     - ee69071
+     - 06868fd
      - RTL of release 1.3 proven equal to release 1.1 in eight miters
      - not timed
      - not timed

@@ -1,16 +1,16 @@
 r19: unit proofs of release 1.3 against release 1.1
 ===================================================
 
-Commit ee69071, ``make VARIANT=low_power prove_units`` from an empty
+Commit 06868fd, ``make VARIANT=low_power prove_units`` from an empty
 ``build/low_power/prove_units``. The RTL of release 1.3 (the 1.1 sources with
 the low-power patch) was compared with the RTL of release 1.1, one miter for
 each of the seven changed units and one for the top wiring, with Yosys 0.69,
-SBY 0.68 and Yices 2.7.0 on eight jobs. The run took 50 s of wall time.
+SBY 0.68 and Yices 2.7.0 on eight jobs. The run took 37 s of wall time.
 
 The flow's equivalence check pairs registers by name. On the 1.1 and 1.3
 netlists it gave no answer, because the latches of the 19 new gates have no
 partner, so the comparison of the two RTL releases runs on the open prover
-(see the tools notes). Each miter models the gate cell as a latch that is
+(tools notes, section "RTL of release 1.3 against release 1.1"). Each miter models the gate cell as a latch that is
 transparent while the clock is low, leaves the clocks, the asynchronous word
 reset and every input free at each step, and compares the outputs and every
 register of the same name at each step (``tests/equivalence/README.rst``).
@@ -31,37 +31,37 @@ six reset-synchronizer flops and the latches of its three older gates.
    * - ``stats``
      - 413
      - PASS
-     - 38.5
+     - 28.1
    * - ``sram_port``
      - 510
      - PASS
-     - 47.3
+     - 35.5
    * - ``access``
      - 387
      - PASS
-     - 12.9
+     - 9.1
    * - ``event``
      - 357
      - PASS
-     - 16.1
+     - 10.7
    * - ``dmap``
      - 90
      - PASS
-     - 9.5
+     - 7.3
    * - ``class``
      - 187
      - PASS
-     - 8.6
+     - 8.3
    * - ``shadow``
      - 259
      - PASS
-     - 15.7
+     - 9.6
    * - ``top``
      - 9
      - PASS
-     - 6.1
+     - 5.2
 
-Induction at depth 1 also passes in all eight miters (between 6.2 and 21.7 s
+Induction at depth 1 also passes in all eight miters (between 4.4 and 16.0 s
 each). Every wrong copy failed with a counterexample from the common start:
 
 .. list-table::
@@ -124,8 +124,7 @@ Not checked
 - Shift mode. ``scan_en`` and ``test_mode`` are held at 0, so every gate is
   compared only through its functional enable.
 - Timing of the enables. That each enable settles before its gate's clock
-  rises is a matter for the layout's timing, as in the plan's power recovery
-  section.
+  rises is left to the layout's timing.
 - The 16 unchanged source files, which are byte-identical in both releases and
   cut at the same pins on both sides.
 - Netlists. Each release's netlist is proven against its own RTL by the flow's
