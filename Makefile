@@ -132,7 +132,7 @@ $(BUILD)/design.json: $(STAMPS)/sources
 sources: $(BUILD)/design.json
 
 # the derivative's RTL against the released ECO's, unit by unit, by a sequential proof with
-# the open prover, then two wrong copies of the derivative that the proof must reject
+# the open prover, then three wrong copies of the derivative that the proof must reject
 .PHONY: prove_units
 PROVE_DEPTH ?= 16
 
@@ -397,6 +397,7 @@ ci:
 	$(MAKE) VARIANT=compact check_floorplan
 	$(MAKE) VARIANT=compact early
 	$(MAKE) VARIANT=low_power sources
+	$(MAKE) VARIANT=low_power prove_units
 	$(MAKE) VARIANT=low_power bench
 	$(MAKE) VARIANT=low_power place
 	$(MAKE) VARIANT=low_power check_floorplan

@@ -441,11 +441,14 @@ sign-off run r09.
        finds no register relation, in every mode tried, without finding a
        difference.
      - minor
-     - The 1.1 function is shown by the locked testbench's cycle-exact runs
-       on the 1.3 sources and on every 1.3 netlist, with the bench additions
-       that tell a wrong gate from a right one.
-     - the sign-off bench and gate-level runs; section Low-power derivative of
-       the specification
+     - The open prover stands in: one miter for each changed unit and one for
+       the top wiring, with the gate cells modelled as latches and every
+       register of the same name compared, proves the 1.3 RTL equal to the
+       1.1 RTL by k-induction, and rejects three wrong copies. The locked
+       testbench's cycle-exact runs pass on the 1.3 sources and on every 1.3
+       netlist.
+     - ``make VARIANT=low_power prove_units`` in CI (r21); the sign-off bench
+       and gate-level runs
    * - F3
      - Stuck at 1, the enables of ``u_cg_dmap_codes``, ``u_cg_dmap_state`` and
        ``u_cg_class_count`` change only the power: each of their registers

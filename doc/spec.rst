@@ -954,6 +954,25 @@ balanced subtree of its own. The placer put every gate next to its
 registers, for example the statistics gates at x = 158 to 170 um, y = 95 to
 99 um.
 
+Equivalence with release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.3 RTL is shown to keep the 1.1 function in two ways. The locked
+testbench runs unchanged on the 1.3 sources and on every 1.3 netlist, and
+compares every response, register, record, defect-map word and event with
+the reference model cycle for cycle. A sequential proof with the open prover
+(``make VARIANT=low_power prove_units``, run r21) compares the 1.1 RTL with
+the 1.3 RTL in one miter for each changed unit and one for the top wiring,
+with ``scan_en`` and ``test_mode`` at 0. Each miter models the gate cell as a
+latch transparent while the clock is low, leaves the clocks, the word reset
+and every input free at each step, compares the outputs and every register
+of the same name at each step, and passes by k-induction. Three wrong copies
+(a gate enable stuck at 1, a reset term removed, a reset term added over
+unreset registers) each fail with a counterexample. The flow's equivalence
+tool, which pairs registers by name, can't decide this comparison, because
+the 19 new gate latches have no partner in 1.1. The proof does not cover
+shift mode, and the timing of the enables is left to sign-off.
+
 Floorplan and layout settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -216,8 +216,26 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 1 track
      - 0
      - 42,340 cells, 69.9%, 27,000 um2 die
-   * - r19, unit proofs of release 1.3
-     - 06868fd
+   * - r19, release 1.3, first synthesis, placement and route with gates
+     - 8f35b27
+     - routed (timing ECO stage: nothing to repair); 48.86 mW by the power split
+     - +28.7 (flow)
+     - 0
+     - +33.6 / +12.0; shift +14.8 / +12.0 (flow)
+     - 1 track
+     - 0
+     - 40,888 cells, 68.98% at global placement, 27,000 um2 die
+   * - r20, release 1.3, first whole sign-off
+     - 6637fec (layout of r19)
+     - sign-off (FAIL: crossings and record); power 48.69 mW
+     - +38.7
+     - 0
+     - +33.5 / +11.3; shift +12.4 / +11.3
+     - 1 track
+     - 0
+     - 40,888 cells, 27,000 um2 die
+   * - r21, unit proofs of release 1.3
+     - 6993440
      - RTL of release 1.3 proven equal to release 1.1 in eight miters
      - not timed
      - not timed

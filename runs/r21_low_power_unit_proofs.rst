@@ -1,11 +1,12 @@
-r19: unit proofs of release 1.3 against release 1.1
+r21: unit proofs of release 1.3 against release 1.1
 ===================================================
 
-Commit 06868fd, ``make VARIANT=low_power prove_units`` from an empty
+Commit 6993440, ``make VARIANT=low_power prove_units`` from an empty
 ``build/low_power/prove_units``. The RTL of release 1.3 (the 1.1 sources with
 the low-power patch) was compared with the RTL of release 1.1, one miter for
 each of the seven changed units and one for the top wiring, with Yosys 0.69,
-SBY 0.68 and Yices 2.7.0 on eight jobs. The run took 37 s of wall time.
+SBY 0.68 and Yices 2.7.0 on eight jobs. The run took 56 s of wall time,
+beside a sign-off run.
 
 The flow's equivalence check pairs registers by name. On the 1.1 and 1.3
 netlists it gave no answer, because the latches of the 19 new gates have no
@@ -31,35 +32,35 @@ six reset-synchronizer flops and the latches of its three older gates.
    * - ``stats``
      - 413
      - PASS
-     - 28.1
+     - 43.1
    * - ``sram_port``
      - 510
      - PASS
-     - 35.5
+     - 53.3
    * - ``access``
      - 387
      - PASS
-     - 9.1
+     - 8.8
    * - ``event``
      - 357
      - PASS
-     - 10.7
+     - 10.3
    * - ``dmap``
      - 90
      - PASS
-     - 7.3
+     - 8.4
    * - ``class``
      - 187
      - PASS
-     - 8.3
+     - 7.9
    * - ``shadow``
      - 259
      - PASS
-     - 9.6
+     - 11.4
    * - ``top``
      - 9
      - PASS
-     - 5.2
+     - 5.8
 
 Induction at depth 1 also passes in all eight miters (between 4.4 and 16.0 s
 each). Every wrong copy failed with a counterexample from the common start:
