@@ -455,8 +455,11 @@ sign-off run r09.
        keeps its own load condition behind the gate, so an extra edge reloads
        the same value.
      - minor
-     - A test that sees such a gate open when its unit is idle.
-     - hand-made mutants of the 19 enables
+     - The register-gate watcher holds the statistics, defect-map and
+       classifier gates closed in the quiet window after a run ends, and
+       every ``+gates`` run must judge edges there.
+     - hand-made mutants of the 19 enables: all 57 killed, these three only
+       by that rule
    * - F4
      - The event FIFO entries took ``evt_ready`` through their hold
        multiplexers and so counted as port registers of the word clock.

@@ -1241,6 +1241,12 @@ reset rule.
   closed passes none from the second edge of the reset on. The first edge may
   pass, exactly where the 1.1 multiplexer loaded, because the enable is the
   load condition alone.
+* The eleven gates of the statistics, defect-map and classifier units pass no
+  edge in the 24 word cycles after STATUS.RUNNING has read 0 at the end of a
+  run, the window of the ``wclk_run`` rule. Every enable of those units comes
+  from the run, its windows, wedge ends and record reads, which have all
+  drained by then. Each ``+gates`` run must judge at least one edge under this
+  rule.
 
 The edges that a reset can reach in either order (the third edge after
 ``wresetn`` rises, and an edge in the time step in which the reset cause
@@ -1266,6 +1272,13 @@ design.json already holds the twelve runs that sign-off allows:
 
 Both pass on the 1.1 sources as on 1.3. ``held_record`` fails on a copy of
 1.1 whose holding register or event output register loads zero in reset.
+
+Hand-made mutants of the 19 enables (stuck at 1, stuck at 0, the reset term
+added or removed, 57 in all) are each killed by the 1.3 bench: 35 by the
+design's own twelve runs, the rest by the watcher runs. Stuck at 1, the
+enables of ``u_cg_dmap_codes``, ``u_cg_dmap_state`` and ``u_cg_class_count``
+change no port, because each register keeps its own load condition behind the
+gate, and only the quiet-window rule above sees them.
 
 Mutants
 ~~~~~~~
