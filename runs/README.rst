@@ -243,3 +243,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - r22, release 1.3, sign-off with ``--record``
+     - b2232d5 (layout of r19)
+     - sign-off (PASS, 29 checks, figures recorded); power 48.69 mW
+     - +38.7
+     - 0
+     - +33.5 / +11.3; shift +12.4 / +11.3
+     - 1 track
+     - 0
+     - 40,888 cells, 68.98% at global placement, 27,000 um2 die

@@ -44,3 +44,18 @@ turda_dsc_eco1,setup_slack_ns,0.035062
 turda_dsc_eco1,synth_cells,36949
 turda_dsc_eco1,timed_endpoints,26205
 turda_dsc_eco1,wire_length_um,380415
+turda_dsc_low_power,bench_cycles,36834
+turda_dsc_low_power,bench_samples_per_cycle,2
+turda_dsc_low_power,cell_area_um2,5984.11
+turda_dsc_low_power,core_area_um2,18307.6
+turda_dsc_low_power,die_area_um2,26999.6
+turda_dsc_low_power,excepted_endpoints,654
+turda_dsc_low_power,exceptions,13
+turda_dsc_low_power,hold_slack_ns,0.01129
+turda_dsc_low_power,max_delays_ns,1
+turda_dsc_low_power,period_ns,2.5
+turda_dsc_low_power,power_mw,48.6858
+turda_dsc_low_power,setup_slack_ns,0.038681
+turda_dsc_low_power,synth_cells,36409
+turda_dsc_low_power,timed_endpoints,26243
+turda_dsc_low_power,wire_length_um,346286
