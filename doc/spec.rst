@@ -1333,3 +1333,25 @@ phase of the two clocks, but the proof does not finish in its time:
      - The word reset lasts at least three word-clock edges. The run flags
        that hold the flag are reset at the first edge, and the flag clears at
        the second.
+
+The draw on the 1.3 sources (runs r22 and the release run) catches 29 of 30
+and 17 of 20 with the gate bench, and 90% and 80% with the design's own
+bench alone. Three of its four survivors are those above under other numbers
+(``req_armed`` twice, ``notice_armed``). The fourth is new:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test reaches it
+   * - the select of the holding register's quarter 3 stuck at 1, so that
+       quarter loads at every edge that delivers any quarter
+       (``u_access.hold_data``, behind ``u_cg_access_hold``)
+     - A refill delivers quarters 0 to 3 on consecutive cycles under one
+       grant and sets the tag only when quarter 3 has arrived, and a refill
+       cut by a word reset leaves the tag invalid. Quarter 3 is therefore
+       rewritten with its own data before any read can use it. A rule in the
+       ``+gates`` bench that a quarter changes only at the edge that delivers
+       it killed the mutant, but sign-off's mutant check runs that bench on a
+       flattened design, where the rule has nothing to bind to and its
+       required count failed with no mutant on, so it was not kept.
