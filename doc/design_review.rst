@@ -11,7 +11,7 @@ review of the same architecture. Rows D1 to D5 come from a review of the plan
 of the compact derivative (release 1.2), and rows E1 to E4 from findings on
 the derivative's layouts as built (runs r14 to r16). Rows P1 to P5 come from
 a review of the plan of the low-power derivative (release 1.3), and rows F1 to
-F5 from findings on its sources and layouts as built (runs r18 to r20). Rows T1 to T4 come from a review of the clock
+F6 from findings on its sources and layouts as built (runs r18 to r20). Rows T1 to T4 come from a review of the clock
 tree as built, with its one gate per enable at the root instead of one per
 branch tap, its trunk layers and the position of its test mux. Every case
 held, and the fixes are part of the interface specification and the
@@ -477,4 +477,12 @@ sign-off run r09.
      - None: the share is 11.9% against a limit of 35%, and standard-cell
        leakage at TT is 57 uW in all.
      - the SLVT script and the power split (r19)
-
+   * - F6
+     - In the 1.3 mutant draw the holding register's quarter-3 select stuck at
+       1 survives: the quarter is rewritten with its own data at the end of
+       every refill before the tag is set, so no port shows it. A rule of the
+       ``+gates`` bench that sees it can't bind in sign-off's flattened mutant
+       run.
+     - minor
+     - None in the design. Listed with its reason among the survivors.
+     - the mutant check (r22); section Mutants of the specification
