@@ -242,6 +242,13 @@ forwarded clocks (``BUFx2_ASAP7_75t_R``). The test enable of every gate is
      - one memory each
      - its clock pin, through one buffer
 
+In release 1.3 the mux output also feeds 19 register gates of the same cell
+in ``u_clkrst`` (``u_cg_*``), beside ``u_gate_free``. Each takes a load
+condition from its unit (``*_clk_en``) and passes the gated clock down to the
+registers that the free gate's hold multiplexers served in 1.2, 1,553 in all,
+so that ``u_gate_free`` keeps 610 flip-flops. The specification's section
+Low-power derivative lists them with their enables and reset rules.
+
 ``wclk_free`` never closes, and ``wclk_run`` and ``wclk_lms`` are open while
 the word reset is asserted, so the synchronous reset reaches every register
 behind them. The memory gates are closed in reset, because the asynchronous
