@@ -605,6 +605,7 @@ mesh and port clocks, with register clock gates inside. The specification's
 section Low-power derivative gives the gates and the power split. The
 figures here come from runs r19 and r20 and the hand-off views of ``make
 handoff`` (``build/low_power/handoff/``, the same files as for 1.1 and 1.2).
+The release run r23 rebuilt the same layout and gave the same model arcs.
 
 What changes for the SoC against 1.2:
 

@@ -1075,7 +1075,9 @@ free-running branch.
 Timing and power as built
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off figures of run r20 beside those of release 1.2 (run r17).
+Sign-off figures of run r20 beside those of release 1.2 (run r17). The
+release run r23 rebuilt the same layout byte for byte and gave the same
+sign-off figures.
 
 .. list-table::
    :header-rows: 1

@@ -252,3 +252,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 1 track
      - 0
      - 40,888 cells, 68.98% at global placement, 27,000 um2 die
+   * - r23, release 1.3 from a clean checkout
+     - f08a7a4
+     - sign-off with ``--release`` (PASS, all four configurations) and hand-off
+     - +38.7
+     - 0
+     - +33.5 / +11.3; shift +12.4 / +11.3
+     - 1 track
+     - 0
+     - 40,888 cells, 68.98% at global placement, 27,000 um2 die
