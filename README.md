@@ -95,6 +95,7 @@ sign-off and the project's own scripts.
 | power split, workload at TT (project's own measure) | none | 48.86 mW: clock network 2.43, registers 6.49, combinational 6.51, memories and macro 33.37, leakage 0.06 | 51.36 mW: 3.07, 8.39, 6.48, 33.37, 0.05 | r23, `make power_split` (the same as r19, and r18 for 1.2) |
 | gated registers, gates | none | 1,553 registers behind 19 new gates (38 gate cells in all) | none beyond the 19 of 1.0 | r23 |
 | throughput | 2 samples per reader per cycle | 2.0 | 2.0 | r23, bench workload |
+| adaptation delay | at most 8 cycles | 6 | 6 | bench trajectory check |
 | die area | 26,998 to 27,001 um2 (1.2, 1.3) | 27,000 um2, 201.204 x 134.190 um | the same | r23, goal |
 | utilization at global placement | 69.0 +/- 1% (1.3, from its own first placement), 70 +/- 1% (1.2) | 68.98% (final 69.54%) | 69.07% (final 69.9%) | r23, floorplan check |
 | setup, SS 0.63 V 100 C, 5% OCV | 0 | +38.7 ps (func), +1.64 ns (shift) | +47.7 ps, +1.67 ns | r23 |
@@ -116,7 +117,7 @@ sign-off and the project's own scripts.
 | LVS | clean | pass | pass | r23 |
 | equivalence of every 1.3 netlist with the 1.3 RTL | proved | pass | pass (against 1.1) | r23 |
 | 1.3 RTL against the 1.1 RTL | none | proved unit by unit by the open prover | n/a | r21 |
-| mutants | 85% and 70% | 90% and 80% by the bench alone, 96.7% and 85% with the gate watchers | 90% and 85%, 100% and 85% | r23 |
+| mutants | 85% and 70% | 90% and 80% by the bench alone (r23), 96.7% and 85% with the gate watchers (r22) | 90% and 85%, 100% and 85% | r23 |
 | coverage | 90% of lines and branches | 98.8% and 96.7% | 98.8% and 96.9% | r23 |
 
 ## Release
