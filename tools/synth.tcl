@@ -42,7 +42,18 @@ set_keep_hierarchy -all -across
 link_design
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_*}]
 
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+# One or more files. Each read_sdc here has its own variables, so a variable that one
+# file sets for the next (the word period) is lost between them: join them in order into
+# one file in the output folder and read that.
+set joined [open $out_dir/constraints.sdc w]
+foreach sdc $::env(SYNTH_SDC) {
+  set channel [open $sdc]
+  puts $joined "# $sdc"
+  puts $joined [read $channel]
+  close $channel
+}
+close $joined
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $out_dir/constraints.sdc
 
 synthesize -stages $out_dir/stages
 
