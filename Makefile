@@ -24,13 +24,19 @@ include tools/flow.mk
 # the settings of flow/variants/NAME.tcl, in a folder of its own.
 # A derivative with sources of its own (make VARIANT=low_power ...) synthesizes a patched
 # copy of them, the patches of the folders in VARIANT_PATCHES_NAME applied in turn, and
-# its settings may read those of another derivative (VARIANT_BASE_NAME).
+# its settings may read those of other derivatives (VARIANT_BASE_NAME, in the order they
+# are read; the last is the one it derives from).
+# The 1.1 GHz grade (make VARIANT=fast ...) also reads its own word period ahead of the
+# shared functional constraints (SDC_FUNC_NAME).
 ECO ?=
 VARIANT ?=
 RELEASE_ECO := eco1
-RELEASE_VARIANTS := compact low_power
+RELEASE_VARIANTS := compact low_power fast
 VARIANT_PATCHES_low_power := eco/$(RELEASE_ECO) low_power
 VARIANT_BASE_low_power := compact
+VARIANT_PATCHES_fast := eco/$(RELEASE_ECO) low_power fast
+VARIANT_BASE_fast := compact low_power
+SDC_FUNC_fast := constraints/func_fast.sdc constraints/func.sdc
 ifneq ($(VARIANT),)
 BUILD := build/$(VARIANT)
 VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT))
@@ -55,7 +61,7 @@ export DSC_VARIANT := $(VARIANT)
 
 # design inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
-SDC_FUNC ?= constraints/func.sdc
+SDC_FUNC ?= $(or $(SDC_FUNC_$(VARIANT)),constraints/func.sdc)
 SDC_SHIFT ?= constraints/shift.sdc
 ADC_LEF ?= views/turda_adc.lef
 ADC_LIB_SLOW ?= views/turda_adc_ss.lib
@@ -163,7 +169,7 @@ $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(SYNTH_DIR)
 	@rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP=$(DESIGN) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	SYNTH_RTL="$(RTL)" SYNTH_SDC="$(SDC_FUNC)" SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
 	SYNTH_MACRO_LIBS="$(SRAM_LIB) $(ADC_LIB_SLOW)" SYNTH_MACRO_LEFS="$(SRAM_LEF) $(ADC_LEF)" \
 	$(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
@@ -536,7 +542,7 @@ endif
 
 # the port arcs of these views against those of the release they derive from (1.1, or the
 # derivative whose settings they read), corner by corner
-COMPARE_BASE := build/$(or $(VARIANT_BASE_$(VARIANT)),$(RELEASE_ECO))/handoff
+COMPARE_BASE := build/$(or $(lastword $(VARIANT_BASE_$(VARIANT))),$(RELEASE_ECO))/handoff
 
 compare_models: $(HANDOFF_VIEWS)
 	@for tag in ss tt ff; do echo "$$tag: $(COMPARE_BASE) against $(HANDOFF_DIR)"; \

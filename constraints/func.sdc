@@ -1,5 +1,11 @@
+# word period in ps, which also bounds the crossings at the end. Releases 1.0 to 1.3 run
+# at 1.0 GHz; the 1.1 GHz grade sets it to 909 in a file read ahead of this one.
+if {![info exists word_period]} {
+  set word_period 1000
+}
+
 # word clock
-create_clock -name wclk -period 1000 [get_pins u_adc/clk]
+create_clock -name wclk -period $word_period [get_pins u_adc/clk]
 set_clock_uncertainty -setup 30 [get_clocks wclk]
 set_clock_uncertainty -hold 8 [get_clocks wclk]
 
@@ -64,13 +70,13 @@ set_false_path -to [get_ports {scan_out[*]}]
 # the two clocks are asynchronous. every signal between them passes a two-flop synchronizer
 # or is held while its synchronized qualifier changes, so each path is bounded to one word
 # period without clock latency and has no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks wclk] -to [get_clocks hclk]
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks hclk] -to [get_clocks wclk]
+set_max_delay -ignore_clock_latency $word_period -from [get_clocks wclk] -to [get_clocks hclk]
+set_max_delay -ignore_clock_latency $word_period -from [get_clocks hclk] -to [get_clocks wclk]
 set_false_path -hold -from [get_clocks wclk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks wclk]
 
 # asynchronous resets
 # wresetn and hresetn assert without a clock and are released through the reset
 # synchronizers, so they are bounded like the crossings and have no hold check.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {wresetn hresetn}]
+set_max_delay -ignore_clock_latency $word_period -from [get_ports {wresetn hresetn}]
 set_false_path -hold -from [get_ports {wresetn hresetn}]

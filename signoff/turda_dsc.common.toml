@@ -1,10 +1,6 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Shared by every configuration. The modes' constraint files and the ADC macro's entry, whose
+# simulation model the 1.1 GHz grade replaces, stand in each configuration, since included
+# files can't override one another.
 
 # In shift mode the word-clock test mux passes scan_clk to the forwarded-clock ports, so
 # they are generated clocks of scan_clk there and take its period and uncertainty. The
@@ -14,12 +10,6 @@ name = ["servo_clk", "evt_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.060]
-
-[[macro]]
-name = "turda_adc"
-lef = "views/turda_adc.lef"
-lib = { slow = "views/turda_adc_ss.lib", typical = "views/turda_adc_tt.lib", fast = "views/turda_adc_ff.lib" }
-model = ["models/turda_adc.sv"]
 
 [[macro]]
 name = "fakeram_256x64"

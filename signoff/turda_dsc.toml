@@ -2,6 +2,21 @@ include = ["signoff/turda_dsc.limits.toml", "signoff/turda_dsc.common.toml"]
 design = "design.json"
 patience = 3
 
+# the modes' constraints and the ADC macro with its released simulation model
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "turda_adc"
+lef = "views/turda_adc.lef"
+lib = { slow = "views/turda_adc_ss.lib", typical = "views/turda_adc_tt.lib", fast = "views/turda_adc_ff.lib" }
+model = ["models/turda_adc.sv"]
+
 [files]
 synth = "build/synth/turda_dsc.v"
 def = "build/pnr/6_final.def"

@@ -3,6 +3,21 @@ name = "turda_dsc_compact"
 design = "build/eco1/design.json"
 patience = 3
 
+# the modes' constraints and the ADC macro with its released simulation model
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "turda_adc"
+lef = "views/turda_adc.lef"
+lib = { slow = "views/turda_adc_ss.lib", typical = "views/turda_adc_tt.lib", fast = "views/turda_adc_ff.lib" }
+model = ["models/turda_adc.sv"]
+
 # Release 1.2 lays out the netlist of release 1.1, the synthesis of the patched sources,
 # in a smaller outline of its own.
 [files]

@@ -3,6 +3,21 @@ name = "turda_dsc_eco1"
 design = "build/eco1/design.json"
 patience = 3
 
+# the modes' constraints and the ADC macro with its released simulation model
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "turda_adc"
+lef = "views/turda_adc.lef"
+lib = { slow = "views/turda_adc_ss.lib", typical = "views/turda_adc_tt.lib", fast = "views/turda_adc_ff.lib" }
+model = ["models/turda_adc.sv"]
+
 # The ECO netlist is proved against the patched RTL's synthesis.
 [files]
 synth = "build/eco1/synth/turda_dsc.v"

@@ -3,6 +3,21 @@ name = "turda_dsc_low_power"
 design = "build/low_power/design.json"
 patience = 3
 
+# the modes' constraints and the ADC macro with its released simulation model
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "turda_adc"
+lef = "views/turda_adc.lef"
+lib = { slow = "views/turda_adc_ss.lib", typical = "views/turda_adc_tt.lib", fast = "views/turda_adc_ff.lib" }
+model = ["models/turda_adc.sv"]
+
 # Release 1.3 synthesizes the sources of release 1.1 with register clock gates added and
 # lays them out in the floorplan of release 1.2.
 [files]
