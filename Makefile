@@ -37,6 +37,9 @@ VARIANT_BASE_low_power := compact
 VARIANT_PATCHES_fast := eco/$(RELEASE_ECO) low_power fast
 VARIANT_BASE_fast := compact low_power
 SDC_FUNC_fast := constraints/func_fast.sdc constraints/func.sdc
+# the word period of the grade's copy of the ADC model, for the simulations that make runs
+WORD_PERIOD_NS_fast := 0.909
+WORD_PERIOD_ARGS := $(if $(WORD_PERIOD_NS_$(VARIANT)),+word_period_ns=$(WORD_PERIOD_NS_$(VARIANT)))
 ifneq ($(VARIANT),)
 BUILD := build/$(VARIANT)
 VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT))
@@ -323,7 +326,7 @@ maps: $(PLACE_DB)
 # gating budget: activity from the final netlist in the bench's workload run, as sign-off
 # takes it, then power per instance. The layout is read as it stands and not rebuilt.
 POWER_DIR := $(BUILD)/power
-POWER_BENCH_ARGS := +test=workload +period_ns=2.5
+POWER_BENCH_ARGS := +test=workload $(WORD_PERIOD_ARGS) +period_ns=2.5
 POWER_SEED := 1
 
 power_split:
@@ -459,6 +462,9 @@ XCHECK_ARGS :=
 else
 RELEASED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 XCHECK_ARGS := -o $(BUILD)/xcheck $(foreach file,$(RELEASED_RTL),-r $(file)=$(SOURCE_BUILD)/src/$(file))
+endif
+ifneq ($(WORD_PERIOD_ARGS),)
+XCHECK_ARGS += -m $(SOURCE_BUILD)/src/models/turda_adc.sv -p $(WORD_PERIOD_ARGS)
 endif
 
 targets:

@@ -6,12 +6,16 @@ cd "$root"
 seed=1
 out=build/xcheck
 replacements=()
-while getopts "s:o:r:" option; do
+adc_model=models/turda_adc.sv
+plusargs=()
+while getopts "s:o:r:m:p:" option; do
   case $option in
     s) seed=$OPTARG ;;
     o) out=$OPTARG ;;
     r) replacements+=("$OPTARG") ;;
-    *) echo "FAIL xcheck: usage: run.sh [-s SEED] [-o FOLDER] [-r RTL_FILE=REPLACEMENT]..."; exit 1 ;;
+    m) adc_model=$OPTARG ;;
+    p) plusargs+=("$OPTARG") ;;
+    *) echo "FAIL xcheck: usage: run.sh [-s SEED] [-o FOLDER] [-r RTL_FILE=REPLACEMENT]... [-m ADC_MODEL] [-p +PLUSARG]..."; exit 1 ;;
   esac
 done
 mkdir -p "$out"
@@ -33,7 +37,7 @@ rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["f
   echo models/fakeram_256x64.v
   echo tb/adc_feed_pkg.sv
   echo tests/xcheck/xcheck_pkg.sv
-  echo models/turda_adc.sv
+  echo "$adc_model"
   echo tests/xcheck/adc_pin_probe.sv
   echo tests/xcheck/xcheck_tb.sv
 } > "$out/files.f"
@@ -44,7 +48,7 @@ for replacement in "${replacements[@]}"; do
   grep -qx "${replacement#*=}" "$out/files.f" || { echo "FAIL xcheck: ${replacement%%=*} is not in design.json"; exit 1; }
 done
 
-timeout 600 tools/simulate.sh "$out/files.f" xcheck_tb "$seed" > "$out/sim.log" 2>&1
+timeout 600 tools/simulate.sh "$out/files.f" xcheck_tb "$seed" "${plusargs[@]}" > "$out/sim.log" 2>&1
 status=$?
 result=$(grep -E '^(PASS|FAIL) xcheck' "$out/sim.log" | tail -1)
 if [ $status -ne 0 ] || [[ $result != PASS* ]]; then
@@ -52,4 +56,5 @@ if [ $status -ne 0 ] || [[ $result != PASS* ]]; then
   echo "${result:-FAIL xcheck: the simulation ended without a result (exit $status), see $out/sim.log}"
   exit 1
 fi
-echo "$result (seed $seed)"
+model=$(grep -m1 '^turda_adc: word period' "$out/sim.log" || true)
+echo "$result (seed $seed${model:+; $model})"
