@@ -347,6 +347,19 @@ power_split:
 	  || { tail -20 $(POWER_DIR)/power.log; exit 1; }
 	python3 scripts/power/split.py report $(POWER_DIR) --config $(SIGNOFF_CONFIG)
 
+# setup slack by path family at the slow corner, on the database of a stage (the final one
+# with its SPEF), into $(BUILD)/families
+FAMILIES_STAGE ?= 3_place
+.PHONY: families
+
+families:
+	@test -f $(PNR_DIR)/$(FAMILIES_STAGE).odb || { echo "FAIL families: $(PNR_DIR)/$(FAMILIES_STAGE).odb is missing"; exit 1; }
+	@mkdir -p $(BUILD)/families
+	DSC_CHECK_DESIGN=$(PNR_DIR)/$(FAMILIES_STAGE).odb \
+	  DSC_CHECK_SPEF=$(if $(filter 6_final,$(FAMILIES_STAGE)),$(PNR_DIR)/6_final.spef) \
+	  DSC_FAMILIES_OUT=$(BUILD)/families/$(FAMILIES_STAGE).tsv $(PNR_RUN) scripts/timing/families.tcl \
+	  | grep -v -e '^read ' -e '^\[INFO'
+
 check_floorplan: $(PLACE_DB)
 	DSC_CHECK_DESIGN=$(PLACE_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/check_floorplan.log
@@ -391,9 +404,11 @@ early: $(PLACE_DB)
 check_views:
 	$(PNR_RUN) tests/views/check_views.tcl
 
-# CI places release 1.0 and the low-power block. The 1.1 bench runs without coverage and
-# mutants, and the compact block is left to make signoff: the low-power block is placed
-# with its settings and passes the same floorplan check.
+# CI places release 1.0 and the 1.1 GHz grade. The 1.1 bench runs without coverage and
+# mutants; the 1.3 sources are written and proved against 1.1 unit by unit, and the
+# grade's RTL and bench files are compared with them. The compact and low-power blocks are
+# left to make signoff: the grade is placed with their settings and passes the same
+# floorplan check.
 ci:
 	$(MAKE) tools
 	$(MAKE) check_views
@@ -407,11 +422,23 @@ ci:
 	$(MAKE) early
 	$(MAKE) VARIANT=low_power sources
 	$(MAKE) VARIANT=low_power prove_units
-	$(MAKE) VARIANT=low_power bench
-	$(MAKE) VARIANT=low_power place
-	$(MAKE) VARIANT=low_power check_floorplan
-	$(MAKE) VARIANT=low_power equiv
-	$(MAKE) VARIANT=low_power early
+	$(MAKE) VARIANT=fast sources
+	$(MAKE) VARIANT=fast same_sources
+	$(MAKE) VARIANT=fast bench
+	$(MAKE) VARIANT=fast place
+	$(MAKE) VARIANT=fast check_floorplan
+	$(MAKE) VARIANT=fast equiv
+	$(MAKE) VARIANT=fast early
+
+# A derivative whose RTL and bench are another's (SAME_SOURCES_NAME), with only its models
+# and run arguments patched: every RTL and bench file of its copy against that one's.
+SAME_SOURCES_fast := low_power
+.PHONY: same_sources
+
+same_sources:
+	@test -n "$(SAME_SOURCES_$(VARIANT))" || { echo "FAIL same_sources: $(VARIANT) names no other block"; exit 1; }
+	$(MAKE) VARIANT=$(SAME_SOURCES_$(VARIANT)) sources
+	python3 scripts/same_sources.py build/$(SAME_SOURCES_$(VARIANT))/src $(BUILD)/src rtl tb
 
 # the patched copy of the sources for an ECO, and the ECO on the released final database
 .PHONY: eco1_sources eco1
