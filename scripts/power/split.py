@@ -86,13 +86,17 @@ def write_nets(args):
             elif not line.startswith(("(SAIFILE", "(SAIFVERSION", "(DIRECTION", "(DESIGN", "(PROGRAM_NAME",
                                       "(DIVIDER", "(DATE", "(VENDOR", "(VERSION")):
                 fail(f"{args.saif}:{number}: cannot read '{line[:80]}'")
-    if timescale != "1ps":
-        fail(f"{args.saif}: time scale {timescale}, where 1 ps is read")
+    # the simulation's finest precision sets the time scale: 1 ps, or 1 fs where a model
+    # asks for it (the 1.1 GHz grade's ADC model)
+    scales_ps = {"1ps": 1.0, "100fs": 0.1, "10fs": 0.01, "1fs": 0.001}
+    if timescale not in scales_ps:
+        fail(f"{args.saif}: time scale {timescale}, where one of {', '.join(scales_ps)} is read")
     if not duration or not rows:
         fail(f"{args.saif}: no duration or no nets under {args.scope}")
+    duration_ps = duration * scales_ps[timescale]
     print("net\ttoggles\tduty\tduration_ps")
     for name, toggles, duty in rows:
-        print(f"{name}\t{toggles}\t{duty:.6f}\t{duration}")
+        print(f"{name}\t{toggles}\t{duty:.6f}\t{duration_ps:.3f}")
 
 
 def read_table(path, columns):
