@@ -44,6 +44,21 @@ turda_dsc_eco1,setup_slack_ns,0.035062
 turda_dsc_eco1,synth_cells,36949
 turda_dsc_eco1,timed_endpoints,26205
 turda_dsc_eco1,wire_length_um,380415
+turda_dsc_fast,bench_cycles,37192
+turda_dsc_fast,bench_samples_per_cycle,2
+turda_dsc_fast,cell_area_um2,6002.8
+turda_dsc_fast,core_area_um2,18307.6
+turda_dsc_fast,die_area_um2,26999.6
+turda_dsc_fast,excepted_endpoints,654
+turda_dsc_fast,exceptions,13
+turda_dsc_fast,hold_slack_ns,0.010744
+turda_dsc_fast,max_delays_ns,0.909
+turda_dsc_fast,period_ns,2.5
+turda_dsc_fast,power_mw,50.3195
+turda_dsc_fast,setup_slack_ns,0.046318
+turda_dsc_fast,synth_cells,36533
+turda_dsc_fast,timed_endpoints,26243
+turda_dsc_fast,wire_length_um,339142
 turda_dsc_low_power,bench_cycles,36834
 turda_dsc_low_power,bench_samples_per_cycle,2
 turda_dsc_low_power,cell_area_um2,5984.11

@@ -34,3 +34,11 @@ top = "tb_turda_dsc"
 files = ["build/fast/src/tb/adc_feed_pkg.sv", "build/fast/src/tb/dsc_ref_pkg.sv", "build/fast/src/tb/dsc_check_pkg.sv", "build/fast/src/tb/dsc_gate_watch.sv", "build/fast/src/tb/dsc_power_gate_watch.sv", "build/fast/src/tb/tb_turda_dsc.sv"]
 plusargs = ["+test=adapt +gates +word_period_ns=0.909", "+test=wreset +gates +word_period_ns=0.909", "+test=disable +gates +word_period_ns=0.909", "+test=classify_adjacent +gates +word_period_ns=0.909", "+test=held_record +gates +word_period_ns=0.909"]
 timescale = "1ns/1ps"
+
+# The chains are stitched by location on this placement, and one ends on the word access
+# unit's fabric-side request payload, as in releases 1.0 to 1.2.
+[[crossing]]
+scheme = "other"
+from = ["u_access.*"]
+to = ["scan_out"]
+reason = "scan chain ends; scan_out only shifts in shift mode, where both trees run on scan_clk"
