@@ -406,7 +406,7 @@ check_views:
 
 # CI places release 1.0 and the 1.1 GHz grade. The 1.1 bench runs without coverage and
 # mutants; the 1.3 sources are written and proved against 1.1 unit by unit, and the
-# grade's RTL and bench files are compared with them. The compact and low-power blocks are
+# grade's RTL files are compared with them. The compact and low-power blocks are
 # left to make signoff: the grade is placed with their settings and passes the same
 # floorplan check.
 ci:
@@ -430,15 +430,15 @@ ci:
 	$(MAKE) VARIANT=fast equiv
 	$(MAKE) VARIANT=fast early
 
-# A derivative whose RTL and bench are another's (SAME_SOURCES_NAME), with only its models
-# and run arguments patched: every RTL and bench file of its copy against that one's.
+# A derivative whose RTL is another's (SAME_SOURCES_NAME), with only its models and bench
+# patched: every RTL file of its copy against that one's.
 SAME_SOURCES_fast := low_power
 .PHONY: same_sources
 
 same_sources:
 	@test -n "$(SAME_SOURCES_$(VARIANT))" || { echo "FAIL same_sources: $(VARIANT) names no other block"; exit 1; }
 	$(MAKE) VARIANT=$(SAME_SOURCES_$(VARIANT)) sources
-	python3 scripts/same_sources.py build/$(SAME_SOURCES_$(VARIANT))/src $(BUILD)/src rtl tb
+	python3 scripts/same_sources.py build/$(SAME_SOURCES_$(VARIANT))/src $(BUILD)/src rtl
 
 # the patched copy of the sources for an ECO, and the ECO on the released final database
 .PHONY: eco1_sources eco1
