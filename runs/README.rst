@@ -261,3 +261,30 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 1 track
      - 0
      - 40,888 cells, 68.98% at global placement, 27,000 um2 die
+   * - r24, release 1.4 (1.1 GHz), first synthesis, placement and route with the 1.3 RTL
+     - 4c379b3
+     - routed (timing ECO stage: 3 shift hold misses, 202 buffers); family table at placement
+     - -16.3 placed, +39.6 routed (flow)
+     - -95.5 placed, 0 routed
+     - +35.2 / +11.8; shift +35.2 / +11.8 (flow)
+     - 1 track
+     - 0
+     - 40,881 cells, 69.06% at global placement, 27,000 um2 die
+   * - r25, release 1.4, first whole sign-off with ``--record``
+     - 611a0d3 (layout of r24)
+     - sign-off (FAIL: crossings, one unlisted chain end; passed with its entry); power 50.32 mW
+     - +46.3
+     - 0
+     - +34.5 / +10.7; shift +34.5 / +10.7
+     - 1 track
+     - 0
+     - 40,881 cells, 27,000 um2 die
+   * - r26, releases 1.0 to 1.3 rebuilt after the word-period variable and the moved entries
+     - 4c379b3
+     - final layouts of 1.0 to 1.3, byte for byte those of r23
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - n/a
+     - n/a
