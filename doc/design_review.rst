@@ -11,7 +11,10 @@ review of the same architecture. Rows D1 to D5 come from a review of the plan
 of the compact derivative (release 1.2), and rows E1 to E4 from findings on
 the derivative's layouts as built (runs r14 to r16). Rows P1 to P5 come from
 a review of the plan of the low-power derivative (release 1.3), and rows F1 to
-F6 from findings on its sources and layouts as built (runs r18 to r20). Rows T1 to T4 come from a review of the clock
+F6 from findings on its sources and layouts as built (runs r18 to r20). Rows
+V1 to V4 come from a review of the plan of the 1.1 GHz speed grade (release
+1.4), and rows G1 to G4 from findings on its sources and layouts as built
+(runs r24 to r26). Rows T1 to T4 come from a review of the clock
 tree as built, with its one gate per enable at the root instead of one per
 branch tap, its trunk layers and the position of its test mux. Every case
 held, and the fixes are part of the interface specification and the
@@ -486,3 +489,90 @@ sign-off run r09.
      - minor
      - None in the design. Listed with its reason among the survivors.
      - the mutant check (r22); section Mutants of the specification
+   * - V1
+     - Power and drop can't be judged at 909 ps from a workload at 1.0 ns,
+       and the locked ADC model makes the word clock with fixed delays of a
+       1.0 ns period; a fabric clock of 2.75 ns would also leave the workload
+       at 1.0 GHz activity.
+     - serious
+     - The grade simulates its own patched copy of the ADC model
+       (``fast/word_clock.patch``), which takes the word period from
+       ``+word_period_ns`` (1.0 ns by default), and every run of its bench,
+       the workload included, gets ``+word_period_ns=0.909`` with the fabric
+       clock at 2.5 ns. The locked model is unchanged. A bench addition
+       checks the period at the ``servo_clk`` port against the argument within
+       1% in every run (G1).
+     - sign-off power and ir of ``turda_dsc_fast`` (r25: 50.32 mW on
+       ``test=workload,word_period_ns=0.909``, drop 0.62% and 0.78%); the
+       bench on the RTL and gatesim on both netlists at 909 ps
+   * - V2
+     - The SRAM chip enable is the falling-edge launch register ANDed with
+       the rising-edge word reset, a full-cycle path from the reset, and the
+       memories' clock-gate enables come from the same net: the plan
+       expected about +45 ps at 909 ps.
+     - minor
+     - None needed. Listed as a family at risk and measured: the binding
+       ``ce_in`` path starts at the falling-edge launch register, a half-cycle
+       path, and keeps +129.4 ps at SS (1.3: +135.9 ps); the memories' gate
+       enables keep +90.4 ps. Hold at the chip enables is +151.1 ps at SS and
+       +52.5 ps at FF (1.3: +94.7 ps at FF).
+     - the family report and the macro-interface script at SS and FF (r24,
+       r25); sign-off's clock-gating checks (slack)
+   * - V3
+     - ``evt_ready`` would keep about +4 ps: 1.3's model gives it a 405 ps
+       setup requirement at SS against its 500 ps budget in a 909 ps period.
+     - minor
+     - None needed after lever 1: synthesis and repair at 909 ps shortened
+       the cone, and the grade's model asks 336.6 ps at SS, which leaves
+       +72.4 ps. The earlier ``evt_clk`` tap was not taken.
+     - sign-off port budgets in func at SS (r25); ``make VARIANT=fast
+       compare_models`` against 1.3 (r25)
+   * - V4
+     - The common part of the configurations named the 1,000 ps constraints
+       and the ADC model, and included files can't override one another.
+     - minor
+     - The modes and the ADC macro entry moved into each configuration; the
+       word period is one variable of ``constraints/func.sdc``, set to 909 ps
+       by ``constraints/func_fast.sdc`` read first, and bounds the crossings.
+     - r26 (1.0 to 1.3 rebuilt byte for byte); ``make signoff`` of all five
+       configurations in the release run
+   * - G1
+     - Sign-off's power check compares no period for a clock that starts
+       inside the block (its note: "no period was compared at u_adc/clk"), so
+       a model that ignored its period argument would give a workload at
+       1.0 ns and a low power figure without any check failing.
+     - minor
+     - The grade's bench measures every rising edge of ``servo_clk`` and
+       requires the period given to the model within 1%, and some periods
+       in band; all twelve runs fail when the model ignores the argument.
+     - every bench and gatesim run of ``turda_dsc_fast``
+   * - G2
+     - At 909 ps against 2.5 ns the word edges drift across every phase of
+       the fabric edges, so on a picosecond grid some fall in the same time
+       step as a fabric edge (6 to 64 a run), whatever the start phase.
+     - minor
+     - The model copy runs at a femtosecond precision and starts a quarter
+       picosecond off the picosecond grid at any period but 1.0 ns, so the
+       closest approach is 0.25 ps; a bench addition fails any coincidence
+       and prints the closest approach. With the offset taken out, all twelve
+       runs fail.
+     - every bench and gatesim run of ``turda_dsc_fast``
+   * - G3
+     - The forwarded clocks leave later after the registers' mean than in
+       1.3: 51.0 ps (``servo_clk``) and 42.9 ps (``evt_clk``) at the tree
+       stage, against 35.9 and 34.0 ps, because every tap within reach of
+       their drivers comes late.
+     - minor
+     - None in this release: the servo inputs keep +122.8 ps and the event
+       outputs +153.1 ps of setup at SS, and the tap rule is shared with
+       releases 1.0 to 1.3. Listed as open, as since 1.0.
+     - the tree stage's report (r24); sign-off port budgets (r25)
+   * - G4
+     - The family report reads the final databases about 10 ps below
+       sign-off (r23: +28.7 against +38.7 ps; r24/r25: +39.6 against
+       +46.3 ps). The cause was not traced: the report reads the flow's SPEF,
+       where sign-off extracts its own parasitics.
+     - minor
+     - None: the report ranks families and decides levers; closure is judged
+       by sign-off alone.
+     - r24

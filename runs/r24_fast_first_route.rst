@@ -148,8 +148,9 @@ times a placement. Slack in ps, failing endpoints in brackets.
      - +39.6
 
 The family script reads the final databases about 10 ps below sign-off (r23:
-+28.7 ps against sign-off's +38.7 ps); it does not remove the clock
-reconvergence pessimism, which sign-off does. The placed figures are the
++28.7 ps against sign-off's +38.7 ps; here +39.6 ps against r25's +46.3 ps).
+The cause was not traced: the script reads the flow's SPEF, where sign-off
+extracts its own parasitics. The placed figures are the
 flow's (-16.3 ps, 22 endpoints failing).
 
 Reading: at 909 ps the placement is no worse than 1.3's was at 1,000 ps
