@@ -139,8 +139,8 @@ The macro ``turda_adc`` (instance ``u_adc``) is placed inside the block.
      - Function
    * - ``clk``
      - out
-     - word clock, 1.0 GHz, runs only while ``en`` is high; starts within 64
-       of its own cycles after ``en`` rises
+     - word clock, 1.0 GHz (1.1 GHz in release 1.4), runs only while ``en``
+       is high; starts within 64 of its own cycles after ``en`` rises
    * - ``en``
      - in
      - macro enable
@@ -175,17 +175,22 @@ Clocks
      - Period
    * - ``wclk``
      - ``u_adc/clk``, selected while ``test_mode`` is low
-     - 1.0 ns
+     - 1.0 ns (release 1.4: 0.909 ns)
    * - ``servo_clk``, ``evt_clk``
      - ``wclk`` forwarded to the output port, or ``scan_clk`` while
        ``test_mode`` is high
-     - 1.0 ns, 10 ns while ``test_mode`` is high
+     - as ``wclk``, 10 ns while ``test_mode`` is high
    * - ``hclk``
      - port ``hclk``, selected while ``test_mode`` is low
      - 2.5 ns
    * - ``scan_clk``
      - port ``scan_clk``, drives both trees while ``test_mode`` is high
      - 10 ns
+
+Release 1.4 is the speed grade of release 1.3 for an ADC of 2.2 GS/s per
+reader: the word period is 909 ps and everything else in this specification,
+cycle counts and latencies included, is unchanged. Times given here in ns
+assume the 1.0 ns period unless they count fabric cycles.
 
 ``wclk`` and ``hclk`` are asynchronous. ``servo_*`` inputs are sampled on the
 rising edge of ``servo_clk``, ``evt_ready`` on the rising edge of ``evt_clk``,
@@ -759,3 +764,9 @@ Revisions
        1.1, cycle for cycle. Register clock gates replace hold multiplexers
        inside the block.
      - The power budget of the scanner's slot fell below what 1.2 draws.
+   * - 1.4
+     - The word period is 909 ps (1.1 GHz; the ADC at 2.2 GS/s per reader).
+       Nothing else at the ports: every port, register, response and event
+       is that of 1.3, cycle for cycle, and the adaptation delay (6) and
+       every latency in cycles are unchanged.
+     - A faster drive runs its ADC at 2.2 GS/s per reader.
