@@ -1129,6 +1129,249 @@ Sign-off counts 55 word-clock port registers, 224 fewer than in 1.2, because
 the event FIFO entries now take ``evt_ready`` through their gate's enable
 rather than through a multiplexer.
 
+Speed grade (release 1.4)
+-------------------------
+
+Release 1.4 is the low-power block of release 1.3 at a word clock of 1.1 GHz
+(909 ps), for drives whose ADC runs at 2.2 GS/s per reader. It has the same
+function, cycle for cycle, the same register gates and the outline and
+floorplan of release 1.2. Its sources are those of 1.3: the 1.1 sources with
+``low_power/rtl.patch``, and only the grade's copies of the ADC model and of
+the bench patched further (``fast/``); ``make VARIANT=fast same_sources``
+compares every RTL file with 1.3's copy byte for byte. It builds in
+``build/fast/`` (``make VARIANT=fast ...``), its settings are those of 1.3,
+read first, and ``flow/variants/fast.tcl``, and its sign-off configuration is
+``signoff/turda_dsc_fast.toml``. Releases 1.0 to 1.3 are built and signed off
+as before.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.3
+     - Release 1.4
+   * - ``wclk`` (``u_adc/clk``)
+     - 1,000 ps
+     - 909 ps
+   * - ``servo_clk``, ``evt_clk`` (forwarded ``wclk``)
+     - 1,000 ps
+     - 909 ps
+   * - ``hclk``
+     - 2,500 ps
+     - 2,500 ps
+   * - ``scan_clk`` (shift mode)
+     - 10,000 ps
+     - 10,000 ps
+
+``constraints/func.sdc`` takes the word period from one variable,
+``word_period``, which is 1,000 ps unless a file read before it sets it. The
+grade's ``func`` mode reads ``constraints/func_fast.sdc`` first, which sets
+909 ps. The same variable bounds every crossing and the asynchronous resets
+to one word period. The port budgets stay the requirements' figures: servo
+inputs 450 ps, ``evt_ready`` and the event outputs 500 ps of the shorter
+period. The uncertainties, derates, port drive and load, the AHB budgets and
+the shift-mode constraints are unchanged. The word-to-fabric period ratio is
+2.75; the crossings are synchronizers and qualified transfers that don't
+depend on it.
+
+Pipeline
+~~~~~~~~
+
+Nothing moved. The plan's first lever, synthesis and repair at the new
+period with SLVT allowed up to the 35% limit, was judged at placement against
+the slack of each path family (run r24): at 909 ps the placement read
+-16.3 ps, no worse than 1.3's placement at 1,000 ps (-21.0 ps), which the same
+flow took to +38.7 ps at sign-off. The route met every family, so the
+rebalancing inside the loop (lever 2) and a spare adaptation cycle (lever 3)
+were not taken. The stage count, the adaptation delay of 6 and every latency
+are those of 1.3. Worst setup slack of each stage at SS, from
+``make VARIANT=fast families`` on the final layouts (the report reads about
+10 ps below sign-off, review row G4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Release 1.3 at 1,000 ps (r23)
+     - Release 1.4 at 909 ps (r24)
+   * - S1
+     - products (8x6 multiply of coefficient and sample)
+     - +41.7 ps
+     - +39.6 ps
+   * - S2
+     - equalizer sums ``y_*``
+     - +28.7 ps
+     - +50.7 ps
+   * - S2
+     - targets ``t_*``
+     - +56.0 ps
+     - +51.8 ps
+   * - S3, S4
+     - errors ``e8_*``, ``e4_*`` and their fan-out copies
+     - +42.6 ps
+     - +81.0 ps
+   * - S5
+     - update terms (step)
+     - +40.5 ps
+     - +41.7 ps
+   * - S6
+     - accumulators
+     - +44.6 ps
+     - +40.4 ps
+   * - after S3
+     - correlator
+     - +45.7 ps
+     - +57.7 ps
+   * - after S3
+     - classifier
+     - +120.0 ps
+     - +48.9 ps
+
+Outside the loop, the families that the plan named at risk keep (SS, r24):
+SRAM chip enables +129.4 ps (the binding path starts at the falling-edge
+launch register), the memories' gate enables +90.4 ps, SRAM read data
++88.9 ps, ``evt_ready`` +60.4 ps (into the event FIFO's gate enables
++84.0 ps), servo inputs +122.8 ps, event outputs +153.1 ps, ADC capture
++411.4 ps and the crossings +482.3 ps of their 909 ps bound.
+
+Word clock in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked ADC model makes the word clock with fixed delays of a 1.0 ns
+period. The grade simulates its own copy (``fast/word_clock.patch``), which
+takes the period from ``+word_period_ns`` (1.0 ns by default, with the
+released behaviour), waits its start cycles at that period, keeps the
+samples' 0.1 ns delay after the rising edge, and toggles every half period.
+Every run of the grade's bench, the workload that gives sign-off its power
+included, gets ``+word_period_ns=0.909``, with the fabric clock at 2.5 ns.
+The four-state simulation and the power split run the same copy at 909 ps;
+the scan-shift simulation runs in shift mode on ``scan_clk`` alone.
+
+Start phase. At 909 ps against 2.5 ns the word edges drift across every
+phase of the fabric edges (909 and 1,250 ps have no common factor), so on
+a picosecond grid some word edges fall in the same time step as a fabric
+edge, whatever the start phase: 6 to 64 in a run. The copy therefore runs at
+a femtosecond precision and, at any period but 1.0 ns, starts 0.25 ps later
+than the released start phase (0.3 ns after its start cycles). The rising
+edges then lie on a quarter picosecond and the falling edges on three
+quarters, off the fabric's whole picoseconds, and the closest approach is
+0.25 ps.
+
+Two bench additions of the grade (``fast/bench.patch``) check this in every
+run, on the RTL and in gatesim:
+
+* no edge of the forwarded ``servo_clk`` may fall in the time step of a
+  fabric clock edge, and the run prints the closest approach (0.25 ps in all
+  twelve runs); without the quarter-picosecond offset all twelve fail;
+* every rising edge of ``servo_clk`` that follows another within one and a
+  half periods must come one period of ``+word_period_ns`` later, within 1%,
+  and some must (37,192 periods in the workload); with a model that ignores
+  the argument all twelve runs fail. Sign-off's power check compares no
+  period for a clock that starts inside the block, so this check is what
+  ties the sign-off power to 909 ps.
+
+Power at 1.1 GHz
+~~~~~~~~~~~~~~~~
+
+There is no power goal. Sign-off reads 50.32 mW in the workload at TT (1.3:
+48.69 mW). The power split on the same layout (run r25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group (mW)
+     - Release 1.3 (r23)
+     - Release 1.4 (r25)
+   * - clock network
+     - 2.433
+     - 2.698
+   * - registers
+     - 6.487
+     - 7.086
+   * - combinational
+     - 6.512
+     - 7.229
+   * - memories and macro (estimate)
+     - 33.372
+     - 33.401
+   * - leakage of standard cells
+     - 0.057
+     - 0.075
+   * - total (sign-off)
+     - 48.861 (48.69)
+     - 50.490 (50.32)
+
+Logic power rose by 10.2%, as the clock did; the memories' fixed 1.5 mW
+each does not scale. Standard-cell leakage at TT rose by 18 uW, with the
+SLVT share at 17.1% of the cells (11.9% in 1.3).
+
+Timing as built
+~~~~~~~~~~~~~~~
+
+Sign-off figures of run r25 beside those of release 1.3 (run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - word period
+     - 1,000 ps
+     - 909 ps
+   * - setup, func, SS
+     - +38.7 ps
+     - +46.3 ps
+   * - hold, func, SS / FF
+     - +33.5 / +11.3 ps
+     - +34.5 / +10.7 ps
+   * - hold, shift, SS / FF
+     - +12.4 / +11.3 ps
+     - +34.5 / +10.7 ps
+   * - word-clock insertion, SS / FF
+     - 257.6 / 168.8 ps
+     - 242.3 / 157.3 ps
+   * - word-clock skew, SS / FF
+     - 25.1 / 19.9 ps
+     - 33.3 / 24.9 ps
+   * - word-clock port registers from the mean arrival, SS
+     - 17.2 ps
+     - 6.3 ps
+   * - forwarded clocks after the mean, tree stage (flow)
+     - 35.9 / 34.0 ps
+     - 51.0 / 42.9 ps
+   * - SRAM interface, worst setup SS / hold FF (estimate)
+     - +135.9 / +94.7 ps
+     - +109.2 / +52.5 ps
+   * - static drop, VDD / VSS
+     - 0.48% / 0.62%
+     - 0.62% / 0.78%
+   * - static drop at the ADC supply pins
+     - 0.29%
+     - 0.29%
+   * - cells in synthesis / placed
+     - 36,409 / 40,888
+     - 36,533 / 40,881
+   * - cell area
+     - 5,984.1 um2
+     - 6,002.8 um2
+   * - utilization at global placement
+     - 68.98%
+     - 69.06%
+   * - hold buffers, of them from the timing ECO stage
+     - 1,126, 0
+     - 1,131, 202
+   * - SLVT share
+     - 11.9%
+     - 17.1%
+
+The floorplan check centres the grade's utilization band on its own first
+placement, 69.1 +/- 1.0%, and reports 1.3's 68.98% beside it.
+
 Verification
 ------------
 
