@@ -409,26 +409,35 @@ check_views:
 # grade's RTL files are compared with them. The compact and low-power blocks are
 # left to make signoff: the grade is placed with their settings and passes the same
 # floorplan check.
+# each step's wall time, into build/ci_times.txt and the log
+comma := ,
+define ci_step
+	@start=$$(date +%s); $(MAKE) $(1); \
+	  printf 'ci step %-40s %5d s\n' '$(strip $(1))' $$(( $$(date +%s) - start )) | tee -a build/ci_times.txt
+endef
+
 ci:
-	$(MAKE) tools
-	$(MAKE) check_views
-	$(MAKE) model
-	$(MAKE) bench
-	$(MAKE) eco1_sources
-	$(MAKE) ECO=eco1 bench BENCH_CHECKS=lock,design,bench
-	$(MAKE) place
-	$(MAKE) check_floorplan
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) VARIANT=low_power sources
-	$(MAKE) VARIANT=low_power prove_units
-	$(MAKE) VARIANT=fast sources
-	$(MAKE) VARIANT=fast same_sources
-	$(MAKE) VARIANT=fast bench
-	$(MAKE) VARIANT=fast place
-	$(MAKE) VARIANT=fast check_floorplan
-	$(MAKE) VARIANT=fast equiv
-	$(MAKE) VARIANT=fast early
+	@mkdir -p build && rm -f build/ci_times.txt
+	$(call ci_step,tools)
+	$(call ci_step,check_views)
+	$(call ci_step,model)
+	$(call ci_step,bench)
+	$(call ci_step,eco1_sources)
+	$(call ci_step,ECO=eco1 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
+	$(call ci_step,place)
+	$(call ci_step,check_floorplan)
+	$(call ci_step,equiv)
+	$(call ci_step,early)
+	$(call ci_step,VARIANT=low_power sources)
+	$(call ci_step,VARIANT=low_power prove_units)
+	$(call ci_step,VARIANT=fast sources)
+	$(call ci_step,VARIANT=fast same_sources)
+	$(call ci_step,VARIANT=fast bench)
+	$(call ci_step,VARIANT=fast place)
+	$(call ci_step,VARIANT=fast check_floorplan)
+	$(call ci_step,VARIANT=fast equiv)
+	$(call ci_step,VARIANT=fast early)
+	@cat build/ci_times.txt
 
 # A derivative whose RTL is another's (SAME_SOURCES_NAME), with only its models and bench
 # patched: every RTL file of its copy against that one's.
