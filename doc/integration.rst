@@ -683,6 +683,117 @@ What changes for the SoC against 1.2:
   setup at SS. The other arcs move with the new netlist and placement, and
   the cause of each move was not traced.
 
+Release 1.4
+-----------
+
+Release 1.4 is the speed grade of release 1.3 for a drive whose ADC runs at
+2.2 GS/s per reader: the word clock runs at 1.1 GHz (909 ps), with the same
+function cycle for cycle, the same outline, pins, keep-outs, supply mesh and
+port clocks. The specification's section Speed grade gives its clocks,
+pipeline and power. The figures here come from runs r24 and r25 and the
+hand-off views of ``make handoff`` (``build/fast/handoff/``, the same files as
+for 1.1 to 1.3).
+
+What the SoC must give at 909 ps:
+
+* The ADC macro at 2.2 GS/s per reader: its ``clk`` at 909 ps, two samples
+  per reader per cycle as before. The block captures the samples on the
+  falling edge with +411.4 ps of setup at SS.
+* Servo inputs within 450 ps of the rising edge of ``servo_clk`` at the
+  port (the requirements' budget); the block asks 325.4 ps of setup at SS,
+  so it would take them up to 583.6 ps after the edge.
+* ``evt_ready`` within 500 ps of the rising edge of ``evt_clk``; the block
+  asks 336.6 ps of setup at SS, which allows 572.4 ps. The event outputs
+  come 295.4 ps after ``evt_clk`` at SS (the budget allows 409 ps), so the
+  SoC has 613.6 ps less its own setup to take them.
+* The fabric clock, the AHB budgets, the scan clock and the shift-mode
+  constraints are those of 1.3.
+
+What changes for the SoC against 1.3:
+
+* Power: 50.3 mW in the sustained workload at TT (48.7 mW in 1.3), memories
+  and ADC included (estimate); there is no power goal for the grade. The
+  block's own drop is 0.62% (VDD) and 0.78% (VSS), and 0.29% at the ADC
+  supply pins.
+* Nothing at the boundary but the period: the outline, the LEF's pins and
+  obstructions, the ADC's corner and halo, the supply mesh, the register map,
+  the software sequence and the scan ports are those of 1.3. The functional
+  constraints set the word period in one variable; the hand-off SDC carries
+  909 ps for ``wclk`` and its forwarded clocks, and 909 ps as the bound of
+  every crossing.
+* Clocks: the same structure and port clocks. The word-clock tree takes
+  242.3 ps at SS and 157.3 ps at FF to its latest sink, with 33.3 and
+  24.9 ps of skew; the forwarded clocks leave 51.0 ps (``servo_clk``) and
+  42.9 ps (``evt_clk``) after the registers' mean at the tree stage (1.3:
+  35.9 and 34.0 ps).
+* Timing models: new models, netlists, SPEF and GDS, since the netlist and the
+  placement are new. The table gives the worst arc of each kind at SS and FF
+  against 1.3, from ``make VARIANT=fast compare_models`` (ps; a setup or hold
+  figure is what the block asks of the SoC, a delay is clock to output).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports, arc
+       - 1.3, SS
+       - 1.4, SS
+       - 1.3, FF
+       - 1.4, FF
+     * - AHB outputs, delay from ``hclk``
+       - 528.2
+       - 540.2
+       - 247.8
+       - 253.7
+     * - AHB inputs, setup to ``hclk``
+       - 521.4
+       - 546.5
+       - 265.8
+       - 262.9
+     * - AHB inputs, hold to ``hclk``
+       - 12.9
+       - -31.4
+       - 25.1
+       - 7.5
+     * - event outputs, delay from ``evt_clk``
+       - 329.3
+       - 295.4
+       - 140.1
+       - 125.5
+     * - ``evt_ready``, setup to ``evt_clk``
+       - 405.0
+       - 336.6
+       - 217.3
+       - 194.4
+     * - ``evt_ready``, hold to ``evt_clk``
+       - -122.1
+       - -103.6
+       - -59.1
+       - -54.1
+     * - servo inputs, setup to ``servo_clk``
+       - 366.1
+       - 325.4
+       - 181.1
+       - 173.2
+     * - servo inputs, hold to ``servo_clk``
+       - -129.2
+       - -169.0
+       - -73.6
+       - -86.0
+     * - ``hresetn``, setup to ``hclk``
+       - 124.7
+       - 242.7
+       - 57.9
+       - 116.2
+
+  The word-clock arcs are shorter, because synthesis and repair worked to
+  909 ps: ``evt_ready`` asks 68.4 ps less setup at SS, the servo inputs
+  40.7 ps less, and the event outputs come 33.9 ps sooner. The AHB inputs
+  ask no hold at SS and 7.5 ps at FF (1.3: 12.9 and 25.1 ps); the timing
+  ECO stage's 202 shift-mode hold buffers stand in front of the AHB unit's
+  setting registers, which the write data feed. ``hresetn`` asks
+  118 ps more setup at SS; its cause, like that of the other moves, was not
+  traced.
+
 Software sequence
 -----------------
 

@@ -172,8 +172,10 @@ Route and final
 
 Global route ended with 1 track of overflow on one gcell edge, as in 1.2 and
 1.3, and detailed route with no violation and no antenna fault. The timing
-ECO stage repaired three shift-mode hold misses at SS (-5.6 ps) on the AHB
-inputs with 202 buffers::
+ECO stage repaired three shift-mode hold misses at SS (-5.6 ps) with 202
+buffers, which stand in front of the AHB unit's setting registers (seeds,
+targets, thresholds; the endpoints that the new buffers drive) on the paths
+from the AHB write data and address registers::
 
    mode   corner check  worst before  worst after   failing before   failing after
    func   slow   setup       39.6 ps      39.6 ps                0               0
