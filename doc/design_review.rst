@@ -561,7 +561,8 @@ sign-off run r09.
      - The forwarded clocks leave later after the registers' mean than in
        1.3: 51.0 ps (``servo_clk``) and 42.9 ps (``evt_clk``) at the tree
        stage, against 35.9 and 34.0 ps, because every tap within reach of
-       their drivers comes late.
+       their drivers comes late; 47.2 and 38.0 ps at SS in the final clock
+       report (1.3: 33.7 and 31.3 ps).
      - minor
      - None in this release: the servo inputs keep +122.8 ps and the event
        outputs +153.1 ps of setup at SS, and the tap rule is shared with

@@ -723,9 +723,9 @@ What changes for the SoC against 1.3:
   every crossing.
 * Clocks: the same structure and port clocks. The word-clock tree takes
   242.3 ps at SS and 157.3 ps at FF to its latest sink, with 33.3 and
-  24.9 ps of skew; the forwarded clocks leave 51.0 ps (``servo_clk``) and
-  42.9 ps (``evt_clk``) after the registers' mean at the tree stage (1.3:
-  35.9 and 34.0 ps).
+  24.9 ps of skew; the forwarded clocks leave 47.2 ps (``servo_clk``) and
+  38.0 ps (``evt_clk``) after the registers' mean at SS (1.3: 33.7 and
+  31.3 ps).
 * Timing models: new models, netlists, SPEF and GDS, since the netlist and the
   placement are new. The table gives the worst arc of each kind at SS and FF
   against 1.3, from ``make VARIANT=fast compare_models`` (ps; a setup or hold

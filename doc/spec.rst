@@ -1341,9 +1341,9 @@ Sign-off figures of run r25 beside those of release 1.3 (run r23).
    * - word-clock port registers from the mean arrival, SS
      - 17.2 ps
      - 6.3 ps
-   * - forwarded clocks after the mean, tree stage (flow)
-     - 35.9 / 34.0 ps
-     - 51.0 / 42.9 ps
+   * - forwarded clocks after the mean, SS (final clock report)
+     - 33.7 / 31.3 ps
+     - 47.2 / 38.0 ps
    * - SRAM interface, worst setup SS / hold FF (estimate)
      - +135.9 / +94.7 ps
      - +109.2 / +52.5 ps

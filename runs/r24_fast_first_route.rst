@@ -198,7 +198,9 @@ at the tree stage; 57 port registers within 9.9 ps of the mean. The
 forwarded clocks came out 51.0 ps (``servo_clk``, 5 taps tried, one delay
 cell) and 42.9 ps (``evt_clk``, 8 taps tried) after the registers' mean,
 against 35.9 and 34.0 ps in 1.3 at the same stage: every tap within reach
-comes late, and the flow's rule takes the earliest late tap.
+comes late, and the flow's rule takes the earliest late tap. The final clock
+report reads 47.2 and 38.0 ps at SS (1.3: 33.7 and 31.3 ps) and 23.6 and
+23.7 ps at FF.
 
 Hold buffers: 1,131 in the final layout, 202 of them from the timing ECO
 stage (1.3: 1,126 and none).
