@@ -45,6 +45,10 @@ to the pair that is in the sample register in the same cycle.
        same cycle
      - ``u_lms``
 
+The stages are the same in every release. The 1.1 GHz grade (release 1.4)
+runs them at 909 ps with the RTL unchanged: synthesis and repair at the
+shorter period met every stage (design specification, section Speed grade).
+
 The adaptation delay is 6 (``ADAPT_DELAY``). ``FANOUT_EXTRA`` adds fan-out
 stages between S3 and the update when placed timing needs them; the delay line
 length ``LINE_LEN`` = TAPS + 1 + 2 * ``FANOUT_STAGE`` follows from it, so the
