@@ -404,9 +404,10 @@ early: $(PLACE_DB)
 check_views:
 	$(PNR_RUN) tests/views/check_views.tcl
 
-# CI places release 1.0 and the 1.1 GHz grade. The 1.1 bench runs without coverage and
-# mutants; the 1.3 sources are written and proved against 1.1 unit by unit, and the
-# grade's RTL files are compared with them. The compact and low-power blocks are
+# CI places release 1.0 and the 1.1 GHz grade. The benches of 1.0 and 1.1 run without
+# coverage and mutants, which the grade's bench runs on the current sources and make
+# signoff on every release; the 1.3 sources are written and proved against 1.1 unit by
+# unit, and the grade's RTL files are compared with them. The compact and low-power blocks are
 # left to make signoff: the grade is placed with their settings and passes the same
 # floorplan check.
 # each step's wall time, into build/ci_times.txt and the log
@@ -421,7 +422,7 @@ ci:
 	$(call ci_step,tools)
 	$(call ci_step,check_views)
 	$(call ci_step,model)
-	$(call ci_step,bench)
+	$(call ci_step,bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
 	$(call ci_step,eco1_sources)
 	$(call ci_step,ECO=eco1 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
 	$(call ci_step,place)
