@@ -204,3 +204,6 @@ report reads 47.2 and 38.0 ps at SS (1.3: 33.7 and 31.3 ps) and 23.6 and
 
 Hold buffers: 1,131 in the final layout, 202 of them from the timing ECO
 stage (1.3: 1,126 and none).
+
+Run r25 gives the full before-and-after table against 1.3 for this layout,
+with sign-off's figures, the drop and the power split.

@@ -49,6 +49,88 @@ branches, mutants 96.7% and 85.0% with the gate bench, 90.0% and 80.0% by the
 design's own bench (the same survivors as 1.3: ``req_armed`` twice,
 ``notice_armed`` and the holding register's quarter-3 select).
 
+Before and after, against release 1.3
+-------------------------------------
+
+Sign-off figures of this run, the family report and the final clock report of
+r24 (the same layout), the own scripts and the power split of this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r23)
+     - Release 1.4 (r24 layout, r25)
+   * - setup, func, SS (sign-off)
+     - +38.7 ps
+     - +46.3 ps
+   * - setup by family, SS (family report on the final layout): products,
+       sums, targets, errors, update, accumulators, correlator, classifier
+     - +41.7, +28.7, +56.0, +42.6, +40.5, +44.6, +45.7, +120.0 ps
+     - +39.6, +50.7, +51.8, +81.0, +41.7, +40.4, +57.7, +48.9 ps
+   * - setup by family, SS: SRAM read data, chip enables, memory gate
+       enables, register gate enables, ``evt_ready``, servo inputs, event
+       outputs, ADC capture, crossings
+     - +190.5, +135.9, +127.1, +144.1, +101.4, +190.1, +106.4, +476.9,
+       +623.4 ps
+     - +88.9, +129.4, +90.4, +84.0, +60.4, +122.8, +153.1, +411.4, +482.3 ps
+   * - hold, func, SS / FF
+     - +33.5 / +11.3 ps
+     - +34.5 / +10.7 ps
+   * - hold, shift, SS / FF
+     - +12.4 / +11.3 ps
+     - +34.5 / +10.7 ps
+   * - SLVT share
+     - 11.9%
+     - 17.1%
+   * - cells in synthesis / placed
+     - 36,409 / 40,888
+     - 36,533 / 40,881
+   * - cell area
+     - 5,984.1 um2
+     - 6,002.8 um2
+   * - utilization at global placement (final)
+     - 68.98% (69.54%)
+     - 69.06% (69.61%)
+   * - hold buffers, of them from the timing ECO stage
+     - 1,126, 0
+     - 1,131, 202
+   * - word-clock insertion, SS / FF
+     - 257.6 / 168.8 ps
+     - 242.3 / 157.3 ps
+   * - word-clock skew, SS / FF
+     - 25.1 / 19.9 ps
+     - 33.3 / 24.9 ps
+   * - word-clock port registers from the mean, SS (sign-off; limit)
+     - 17.2 ps (50 ps)
+     - 6.3 ps (45.45 ps)
+   * - forwarded clocks after the mean, SS (final clock report)
+     - 33.7 / 31.3 ps
+     - 47.2 / 38.0 ps
+   * - SRAM interface, worst setup / hold at SS; at FF (estimate)
+     - +135.9 / +234.0 ps; +272.3 / +94.7 ps
+     - +109.2 / +151.1 ps; +243.1 / +52.5 ps
+   * - ADC sample capture, setup at SS
+     - +476.9 ps
+     - +411.4 ps
+   * - static drop, VDD / VSS
+     - 0.48% / 0.62%
+     - 0.62% / 0.78%
+   * - static drop at the ADC supply pins
+     - 0.29%
+     - 0.29%
+   * - power, workload at TT (sign-off)
+     - 48.69 mW
+     - 50.32 mW
+   * - power split: clock network, registers, combinational, memories and
+       macro, leakage
+     - 2.433, 6.487, 6.512, 33.372, 0.057 mW (48.861)
+     - 2.698, 7.086, 7.229, 33.401, 0.075 mW (50.490)
+   * - power split by unit: ``u_lms``, ``u_eq``, ``u_corr``, clock tree,
+       ``u_sram_port``, ``u_error``, ``u_target``
+     - 6.271, 5.530, 0.616, 0.609, 0.586, 0.416, 0.371 mW
+     - 6.992, 6.035, 0.711, 0.633, 0.718, 0.465, 0.421 mW
+
 Own scripts
 -----------
 
