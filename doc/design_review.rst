@@ -515,7 +515,9 @@ sign-off run r09.
        ``ce_in`` path starts at the falling-edge launch register, a half-cycle
        path, and keeps +129.4 ps at SS (1.3: +135.9 ps); the memories' gate
        enables keep +90.4 ps. Hold at the chip enables is +151.1 ps at SS and
-       +52.5 ps at FF (1.3: +94.7 ps at FF).
+       +52.5 ps at FF (1.3: +94.7 ps at FF), on the path from the word-reset
+       synchronizer, whose clock arrives earlier in the new tree and which
+       holds fewer repair buffers (r25).
      - the family report and the macro-interface script at SS and FF (r24,
        r25); sign-off's clock-gating checks (slack)
    * - V3

@@ -154,9 +154,14 @@ Every script passed on the final layout::
    constraints check passed
 
 The hold slack at the SRAM chip enables at FF fell from 1.3's 94.7 ps to
-52.5 ps on this new placement and tree; its cause was not traced. Hold does
-not depend on the period (finding V2), and the slack is positive at both
-corners.
+52.5 ps. Both worst paths run from the word-reset synchronizer's last stage
+(``u_clkrst.u_wrst_sync.stage[2]``) through the wrapper's NOR into
+``ce_in`` (``report_checks -path_delay min`` at FF on both final layouts
+with their SPEF): in 1.4 that register's clock arrives 27.8 ps earlier
+(117.3 against 145.1 ps), and the path holds two buffers that setup repair
+put there (56 ps) where 1.3's held five (96 ps), while the memory's gated
+clock arrives 14.5 ps earlier (148.0 against 162.5 ps). Hold does not depend
+on the period (finding V2), and the slack is positive at both corners.
 
 Power split
 -----------
