@@ -288,3 +288,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - n/a
      - n/a
      - n/a
+   * - r27, release 1.4 from a clean checkout
+     - 5c35e26
+     - sign-off with ``--release`` (PASS, all five configurations) and hand-off
+     - +46.3
+     - 0
+     - +34.5 / +10.7; shift +34.5 / +10.7
+     - 1 track
+     - 0
+     - 40,881 cells, 69.06% at global placement, 27,000 um2 die
