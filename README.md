@@ -198,7 +198,8 @@ of 1.2 and the low-power block of 1.3 share the floorplan settings that the
 also runs the coverage and mutant checks of 1.0 to 1.3.
 
 On a clean clone CI took 1,261 s (21 minutes) at commit 5c35e26, beside the
-release run, on this machine's 15 cores. It prints the wall time of each
+release run, on this machine's 15 cores, and in 1,125 s (19 minutes) alone
+at commit 94fbe42, which changes documents only. It prints the wall time of each
 step and keeps them in `build/ci_times.txt`; in that run release 1.0 took
 313 s (synthesis and placement 46, floorplan check 2, equivalence 40, early checks 225),
 the 1.1 GHz grade 782 s (bench with coverage and mutants 418, synthesis and placement 71,
