@@ -28,6 +28,9 @@ include tools/flow.mk
 # are read; the last is the one it derives from).
 # The 1.1 GHz grade (make VARIANT=fast ...) also reads its own word period ahead of the
 # shared functional constraints (SDC_FUNC_NAME).
+# A metal-only ECO on a derivative (make VARIANT=spare ECO=eco2 ...) patches the
+# derivative's sources once more with eco/NAME, and rewires spare cells on the derivative's
+# final layout in a folder of its own, with no cell added, moved or resized.
 ECO ?=
 VARIANT ?=
 RELEASE_ECO := eco1
@@ -37,15 +40,29 @@ VARIANT_BASE_low_power := compact
 VARIANT_PATCHES_fast := eco/$(RELEASE_ECO) low_power fast
 VARIANT_BASE_fast := compact low_power
 SDC_FUNC_fast := constraints/func_fast.sdc constraints/func.sdc
+# Release 1.5, revision A: the 1.1 GHz grade with the metal revision field in its sources
+# and a spare-cell pool in its layout, at the grade's word period and with its settings
+VARIANT_PATCHES_spare := eco/$(RELEASE_ECO) low_power fast spare
+VARIANT_BASE_spare := compact low_power fast
+SDC_FUNC_spare := $(SDC_FUNC_fast)
 # the word period of the grade's copy of the ADC model, for the simulations that make runs
 WORD_PERIOD_NS_fast := 0.909
+WORD_PERIOD_NS_spare := 0.909
 WORD_PERIOD_ARGS := $(if $(WORD_PERIOD_NS_$(VARIANT)),+word_period_ns=$(WORD_PERIOD_NS_$(VARIANT)))
 ifneq ($(VARIANT),)
+ifneq ($(ECO),)
+BUILD := build/$(ECO)
+SOURCE_NAME := $(ECO)
+VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT)) eco/$(ECO)
+METAL_ECO := $(ECO)
+else
 BUILD := build/$(VARIANT)
+SOURCE_NAME := $(VARIANT)
 VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT))
+endif
 SOURCE_BUILD := $(if $(VARIANT_PATCHES),$(BUILD),build/$(RELEASE_ECO))
 DESIGN_JSON := $(SOURCE_BUILD)/design.json
-SIGNOFF_CONFIG := signoff/$(DESIGN)_$(VARIANT).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_$(SOURCE_NAME).toml
 VARIANT_SETTINGS := $(foreach name,$(VARIANT_BASE_$(VARIANT)) $(VARIANT),flow/variants/$(name).tcl)
 else ifeq ($(ECO),)
 BUILD := build
@@ -133,10 +150,10 @@ SOURCE_INPUTS = design.json rtl/* tb/* models/* $(addsuffix /*.patch,$(VARIANT_P
   scripts/eco_sources.py
 
 $(STAMPS)/sources: FORCE
-	$(call stamp,$(SOURCE_INPUTS),python3 scripts/eco_sources.py $(VARIANT) $(VARIANT_PATCHES),patch --version | head -1)
+	$(call stamp,$(SOURCE_INPUTS),python3 scripts/eco_sources.py $(SOURCE_NAME) $(VARIANT_PATCHES),patch --version | head -1)
 
 $(BUILD)/design.json: $(STAMPS)/sources
-	python3 scripts/eco_sources.py $(VARIANT) $(VARIANT_PATCHES)
+	python3 scripts/eco_sources.py $(SOURCE_NAME) $(VARIANT_PATCHES)
 
 sources: $(BUILD)/design.json
 
@@ -207,7 +224,8 @@ $(PDN_DB): $(STAMPS)/pdn
 place: $(PLACE_DB)
 
 PLACE_INPUTS = $(PDN_DB) $(SDC_FUNC) $(ADC_LEF) $(ADC_LIB_SLOW) $(SRAM_LEF) $(SRAM_LIB) \
-  flow/settings.tcl $(VARIANT_SETTINGS) flow/place.tcl flow/scan.tcl flow/clocks.tcl flow/picture.tcl
+  flow/settings.tcl $(VARIANT_SETTINGS) flow/place.tcl flow/scan.tcl flow/spare_pool.tcl flow/clocks.tcl \
+  flow/picture.tcl
 
 $(STAMPS)/place: FORCE $(PDN_DB)
 	$(call stamp,$(PLACE_INPUTS),$(PNR_RUN),$(PNR_VERSION))
@@ -243,6 +261,31 @@ $(ROUTE_DB): $(STAMPS)/route
 	@mkdir -p $(PNR_DIR)/logs
 	$(PNR_RUN) flow/route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_route.log
 
+else ifneq ($(METAL_ECO),)
+
+# The metal-only ECO's database is the derivative's final one with spare cells rewired by
+# eco/NAME/metal.tcl, and only the rewired nets routed again, on the layers that the ECO
+# may change. The timing ECO stage, which adds buffers, does not run.
+METAL_START := build/$(VARIANT)/pnr
+METAL_ECO_INPUTS = $(METAL_START)/6_final.odb $(METAL_START)/6_final.def $(SDC_FUNC) $(ADC_LIBS) $(SRAM_LIB) \
+  flow/settings.tcl $(VARIANT_SETTINGS) flow/wires.tcl flow/metal_eco.tcl flow/metal_route.tcl \
+  flow/metal_splice.tcl eco/$(ECO)/metal.tcl
+
+# the patched RTL's synthesis is not laid out, but sign-off proves the ECO netlist against it
+$(STAMPS)/eco: FORCE $(NETLIST)
+	@test -f $(METAL_START)/6_final.odb || { echo "$(METAL_START)/6_final.odb is missing: run make VARIANT=$(VARIANT) final first"; exit 1; }
+	$(call stamp,$(METAL_ECO_INPUTS),$(PNR_RUN),$(PNR_VERSION))
+
+$(ECO_DB): $(STAMPS)/eco
+	@mkdir -p $(PNR_DIR)/logs
+	cp $(METAL_START)/scan_chains.txt $(PNR_DIR)/scan_chains.txt
+	DSC_ECO_START=$(abspath $(METAL_START)) DSC_ECO_SCRIPT=$(abspath eco/$(ECO)/metal.tcl) \
+	  $(PNR_RUN) flow/metal_eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_3_1_metal_eco.log
+	$(PNR_RUN) flow/metal_route.tcl 2>&1 | tee $(PNR_DIR)/logs/5_3_2_metal_route.log
+	$(PNR_RUN) flow/metal_splice.tcl 2>&1 | tee $(PNR_DIR)/logs/5_3_3_metal_splice.log
+
+eco: $(ECO_DB)
+
 else
 
 # The ECO's routed database is the released final one with the patch: the cones of the
@@ -274,6 +317,8 @@ $(ROUTE_DB): $(STAMPS)/route
 
 endif
 
+ifeq ($(METAL_ECO),)
+
 # timing repair on the routed layout, where a mode misses at a corner
 eco: $(ECO_DB)
 
@@ -286,6 +331,8 @@ $(STAMPS)/eco: FORCE $(ROUTE_DB)
 $(ECO_DB): $(STAMPS)/eco
 	@mkdir -p $(PNR_DIR)/logs
 	$(PNR_RUN) flow/eco.tcl 2>&1 | tee $(PNR_DIR)/logs/5_3_eco.log
+
+endif
 
 final: $(FINAL_DB)
 
@@ -367,6 +414,8 @@ check_floorplan: $(PLACE_DB)
 # an ECO keeps the released global placement, whose utilization the check reads
 ifeq ($(ECO),)
 CHECK_GLOBAL_DEF := $(PNR_DIR)/3_1_global_place.def
+else ifneq ($(METAL_ECO),)
+CHECK_GLOBAL_DEF := build/$(VARIANT)/pnr/3_1_global_place.def
 else
 CHECK_GLOBAL_DEF := build/pnr/3_1_global_place.def
 endif

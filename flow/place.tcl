@@ -24,6 +24,13 @@ source $flow_dir/scan.tcl
 write_db $pnr_dir/3_2_scan.odb
 write_def $pnr_dir/3_2_scan.def
 
+# spare cells for metal-only fixes, outside the scan chains
+if {$spare_pool} {
+  source $flow_dir/spare_pool.tcl
+  write_db $pnr_dir/3_3_spare.odb
+  write_def $pnr_dir/3_3_spare.def
+}
+
 # Ports get a buffer each, so that no port meets logic directly. Ports under case analysis
 # are left out, which is right for test_mode and scan_en, constant in every mode. The
 # forwarded clocks keep the driver that the clock tree stage balances.

@@ -160,6 +160,13 @@ set top_pin_span {}
 # placement
 set place_density 0.55
 set worst_path_count 10
+set spare_pool 0
+
+# metal-only ECO: changed nets route on these layers, every other net is held
+set metal_eco_layers M2-M3
+set metal_eco_masks {V1 M2 V2 M3}
+set metal_eco_anchor_length 0.5
+set metal_eco_pin_layers {M1}
 
 # clock tree, all of SLVT cells
 set clock_wire_layer M5

@@ -576,9 +576,166 @@ result [expr {[llength $high_signals] == 0}] signal_layers \
 result [expr {$adc_box ne "" && [llength $over_adc] == 0}] adc_wires \
   "[llength $over_adc] signal nets wired over the ADC other than to its pins [lrange $over_adc 0 4]"
 
+# spare pool: complete groups, tied inputs, flops on the free clock branch, and the
+# largest distance from a site of the band or the column to a group
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 30 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return [clean_name [$inst getName]]
+    }
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return ""
+}
+
+if {$spare_pool} {
+  set roles [dict create {*}$spare_group]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(spare_[0-9]+)_(.+)$} [$inst getName] -> group role]} {
+      dict set groups $group $role $inst
+    }
+  }
+  set incomplete {}
+  set untied {}
+  set touch {}
+  set off_clock {}
+  set centres {}
+  dict for {group members} $groups {
+    foreach role [dict keys $roles] {
+      if {![dict exists $members $role]
+          || [[[dict get $members $role] getMaster] getName] ne [dict get $roles $role]} {
+        lappend incomplete ${group}_$role
+      }
+    }
+    if {[dict size $members] != [dict size $roles]} {
+      lappend incomplete "$group has [dict size $members] cells"
+    }
+    set low [$block findNet ${group}_low]
+    set sum_x 0.0
+    set sum_y 0.0
+    dict for {role inst} $members {
+      set master [$inst getMaster]
+      set sequential [$master isSequential]
+      if {$sequential == [$inst isDoNotTouch]} {
+        lappend touch ${group}_$role
+      }
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {$sequential && [[$iterm getMTerm] getName] eq "CLK"} {
+          if {[clock_source $iterm] ne $spare_clock_gate} {
+            lappend off_clock ${group}_$role
+          }
+        } elseif {$low eq "NULL" || [$iterm getNet] ne $low} {
+          lappend untied ${group}_$role/[[$iterm getMTerm] getName]
+        }
+      }
+      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+      set sum_x [expr {$sum_x + ($x0 + $x1) / 2}]
+      set sum_y [expr {$sum_y + ($y0 + $y1) / 2}]
+    }
+    foreach tie {low high} {
+      set net [$block findNet ${group}_$tie]
+      if {$net eq "NULL" || ![$net isDoNotTouch]} {
+        lappend touch ${group}_$tie
+      }
+    }
+    lappend centres [list [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+  }
+  result [expr {[dict size $groups] == $spare_group_count && [llength $incomplete] == 0}] spare_groups \
+    "[dict size $groups] groups of [dict size $roles] cells (planned $spare_group_count) [lrange $incomplete 0 4]"
+  result [expr {[dict size $groups] > 0 && [llength $untied] == 0 && [llength $touch] == 0}] spare_ties \
+    "[llength $untied] inputs off the group's tie-low [lrange $untied 0 4],\
+ [llength $touch] cells or tie nets with the wrong dont_touch [lrange $touch 0 4]"
+  result [expr {[dict size $groups] > 0 && [llength $off_clock] == 0}] spare_clock \
+    "[llength $off_clock] spare flops not clocked from $spare_clock_gate [lrange $off_clock 0 4]"
+
+  # sites of the band above the memories and of the column above the ADC
+  set sram_tops {}
+  set sram_left 1e9
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+      lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+      lappend sram_tops $y1
+      set sram_left [expr {min($sram_left, $x0)}]
+    }
+  }
+  set sram_top [tcl::mathfunc::max {*}$sram_tops]
+  set reach 0.0
+  set reach_site {}
+  set sites 0
+  foreach row [$block getRows] {
+    lassign [box_microns [$row getBBox]] x0 y0 x1 y1
+    if {!($y0 >= $sram_top || $x1 <= $sram_left)} {
+      continue
+    }
+    for {set x $x0} {$x <= $x1} {set x [expr {$x + 0.5}]} {
+      set nearest 1e9
+      foreach centre $centres {
+        lassign $centre cx cy
+        set nearest [expr {min($nearest, abs($cx - $x) + abs($cy - $y0))}]
+      }
+      incr sites
+      if {$nearest > $reach} {
+        set reach $nearest
+        set reach_site [format "%.1f %.1f" $x $y0]
+      }
+    }
+  }
+  result [expr {$sites > 0 && [llength $centres] > 0 && $reach <= $spare_reach_limit}] spare_reach \
+    [format "largest distance from a site of the band or the column to a group %.1f um at (%s), limit %.1f um,\
+ %d sites sampled" $reach $reach_site $spare_reach_limit $sites]
+
+  # revision ties beside a group's tie-high
+  set tie_reach {}
+  foreach inst [$block getInsts] {
+    if {![string match $spare_revision_ties [clean_name [$inst getName]]]} {
+      continue
+    }
+    lassign [box_microns [$inst getBBox]] x0 y0
+    set nearest 1e9
+    dict for {group members} $groups {
+      if {[dict exists $members tie_high]} {
+        lassign [box_microns [[dict get $members tie_high] getBBox]] hx hy
+        set nearest [expr {min($nearest, abs($hx - $x0) + abs($hy - $y0))}]
+      }
+    }
+    lappend tie_reach $nearest
+  }
+  set farthest [expr {[llength $tie_reach] ? [tcl::mathfunc::max {*}$tie_reach] : 1e9}]
+  result [expr {[llength $tie_reach] == 8 && $farthest <= $spare_tie_reach}] revision_ties \
+    [format "%d revision ties, the farthest %.1f um from a spare tie-high, limit %.1f um" \
+      [llength $tie_reach] $farthest $spare_tie_reach]
+} else {
+  puts "NOTE spare_groups: this block has no spare pool"
+}
+
 # scan flops
 set plain_flops {}
 set scan_flops {}
+set spare_flops {}
 foreach inst $cell_list {
   set master [$inst getMaster]
   if {![$master isSequential]} {
@@ -587,6 +744,10 @@ foreach inst $cell_list {
   set master_name [$master getName]
   if {[string match SDF* $master_name]} {
     lappend scan_flops $inst
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [clean_name [$inst getName]]
     continue
   }
   if {[string match ICG* $master_name] || [string match DLL* $master_name]} {
@@ -604,6 +765,9 @@ foreach inst $cell_list {
 }
 result [expr {[llength $plain_flops] == 0 && [llength $scan_flops] > 0}] scan_flops \
   "[llength $scan_flops] scan flops, [llength $plain_flops] plain flops left [lrange $plain_flops 0 4]"
+if {[llength $spare_flops] > 0} {
+  puts "NOTE scan_flops: [llength $spare_flops] spare flops stay out of the chains: [lsort -dictionary $spare_flops]"
+}
 
 # Scan enable may pass buffers that repair adds, so its tree is followed from the port.
 set enable_sinks {}
