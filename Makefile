@@ -34,7 +34,9 @@ include tools/flow.mk
 ECO ?=
 VARIANT ?=
 RELEASE_ECO := eco1
-RELEASE_VARIANTS := compact low_power fast
+RELEASE_VARIANTS := compact low_power fast spare
+# metal-only ECOs of a derivative, signed off after it
+METAL_ECO_spare := eco2
 VARIANT_PATCHES_low_power := eco/$(RELEASE_ECO) low_power
 VARIANT_BASE_low_power := compact
 VARIANT_PATCHES_fast := eco/$(RELEASE_ECO) low_power fast
@@ -453,12 +455,11 @@ early: $(PLACE_DB)
 check_views:
 	$(PNR_RUN) tests/views/check_views.tcl
 
-# CI places release 1.0 and the 1.1 GHz grade. The benches of 1.0 and 1.1 run without
-# coverage and mutants, which the grade's bench runs on the current sources and make
-# signoff on every release; the 1.3 sources are written and proved against 1.1 unit by
-# unit, and the grade's RTL files are compared with them. The compact and low-power blocks are
-# left to make signoff: the grade is placed with their settings and passes the same
-# floorplan check.
+# CI places release 1.0 and revision A of release 1.5, whose settings read those of the
+# 1.1 GHz grade, the low-power and the compact block. The benches of 1.0, 1.1 and revision
+# B run without coverage and mutants, which revision A's bench runs and make signoff runs on
+# every release; the 1.3 sources are written and proved against 1.1 unit by unit, and the
+# grade's RTL files are compared with them.
 # each step's wall time, into build/ci_times.txt and the log
 comma := ,
 define ci_step
@@ -482,11 +483,14 @@ ci:
 	$(call ci_step,VARIANT=low_power prove_units)
 	$(call ci_step,VARIANT=fast sources)
 	$(call ci_step,VARIANT=fast same_sources)
-	$(call ci_step,VARIANT=fast bench)
-	$(call ci_step,VARIANT=fast place)
-	$(call ci_step,VARIANT=fast check_floorplan)
-	$(call ci_step,VARIANT=fast equiv)
-	$(call ci_step,VARIANT=fast early)
+	$(call ci_step,VARIANT=spare sources)
+	$(call ci_step,VARIANT=spare bench)
+	$(call ci_step,VARIANT=spare ECO=eco2 sources)
+	$(call ci_step,VARIANT=spare ECO=eco2 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
+	$(call ci_step,VARIANT=spare place)
+	$(call ci_step,VARIANT=spare check_floorplan)
+	$(call ci_step,VARIANT=spare equiv)
+	$(call ci_step,VARIANT=spare early)
 	@cat build/ci_times.txt
 
 # A derivative whose RTL is another's (SAME_SOURCES_NAME), with only its models and bench
@@ -576,21 +580,40 @@ own_checks:
 	$(MAKE) check_handoff_views || status=1; \
 	exit $$status
 
-# A release runs it as make signoff SIGNOFF_FLAGS=--release.
+# A release runs it as make signoff SIGNOFF_FLAGS=--release. Release 1.0 with its ECO, each
+# derivative, and revision A with the metal-only ECO on it are independent chains, which
+# run SIGNOFF_JOBS at a time once the shared netlist of the released ECO exists.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 2
+SIGNOFF_CHAINS := base $(RELEASE_VARIANTS)
+.PHONY: $(addprefix signoff_chain_,$(SIGNOFF_CHAINS))
 
-signoff: final views
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+signoff_chain_base:
+	@status=0; $(MAKE) final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco1 || status=1; \
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	for variant in $(RELEASE_VARIANTS); do \
-	  $(MAKE) VARIANT=$$variant final || status=1; \
-	  signoff run signoff/$(DESIGN)_$$variant.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff_chain_%:
+	@status=0; $(MAKE) VARIANT=$* final || status=1; \
+	signoff run signoff/$(DESIGN)_$*.toml $(SIGNOFF_FLAGS) || status=1; \
+	for eco in $(METAL_ECO_$*); do \
+	  $(MAKE) VARIANT=$* ECO=$$eco final || status=1; \
+	  signoff run signoff/$(DESIGN)_$$eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	done; \
+	exit $$status
+
+signoff: views
+	@status=0; $(MAKE) eco1_sources && $(MAKE) ECO=eco1 synth || status=1; \
+	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff_chain_,$(SIGNOFF_CHAINS)) || status=1; \
 	$(MAKE) check_views || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) ECO=eco1 own_checks || status=1; \
-	for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant own_checks || status=1; done; \
+	for variant in $(RELEASE_VARIANTS); do \
+	  $(MAKE) VARIANT=$$variant own_checks || status=1; \
+	  for eco in $(METAL_ECO_$$variant); do $(MAKE) VARIANT=$$variant ECO=$$eco own_checks || status=1; done; \
+	done; \
 	exit $$status
 
 # hand-off views for chip integration, from the final database into their own folder
@@ -625,16 +648,23 @@ handoff_views: $(HANDOFF_VIEWS)
 ifeq ($(ECO)$(VARIANT),)
 handoff: eco1
 	$(MAKE) ECO=$(RELEASE_ECO) handoff_views
-	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant handoff_views || exit 1; done
+	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant handoff_views || exit 1; \
+	  for eco in $(METAL_ECO_$$variant); do \
+	    $(MAKE) VARIANT=$$variant check_handoff_views && $(MAKE) VARIANT=$$variant ECO=$$eco check_handoff_views \
+	      || exit 1; \
+	  done; \
+	done
 
 check_handoff: eco1
 	$(MAKE) ECO=$(RELEASE_ECO) check_handoff_views
-	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; done
+	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; \
+	  for eco in $(METAL_ECO_$$variant); do $(MAKE) VARIANT=$$variant ECO=$$eco check_handoff_views || exit 1; done; \
+	done
 endif
 
 # the port arcs of these views against those of the release they derive from (1.1, or the
 # derivative whose settings they read), corner by corner
-COMPARE_BASE := build/$(or $(lastword $(VARIANT_BASE_$(VARIANT))),$(RELEASE_ECO))/handoff
+COMPARE_BASE := build/$(if $(METAL_ECO),$(VARIANT),$(or $(lastword $(VARIANT_BASE_$(VARIANT))),$(RELEASE_ECO)))/handoff
 
 compare_models: $(HANDOFF_VIEWS)
 	@for tag in ss tt ff; do echo "$$tag: $(COMPARE_BASE) against $(HANDOFF_DIR)"; \

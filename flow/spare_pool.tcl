@@ -205,7 +205,9 @@ foreach place $places {
         continue
       }
       set pin [$mterm getName]
-      if {[$mterm getIoType] eq "INPUT"} {
+      if {[$mterm getIoType] eq "INPUT" && [dict exists $spare_high_inputs $role] && [dict get $spare_high_inputs $role] eq $pin} {
+        $iterm connect $high
+      } elseif {[$mterm getIoType] eq "INPUT"} {
         $iterm connect [expr {[$mterm getSigType] eq "CLOCK" ? $clock_net : $low}]
       } elseif {$pin eq "L"} {
         $iterm connect $low

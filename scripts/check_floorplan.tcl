@@ -648,6 +648,10 @@ if {$spare_pool} {
           if {[clock_source $iterm] ne $spare_clock_gate} {
             lappend off_clock ${group}_$role
           }
+        } elseif {[dict exists $spare_high_inputs $role] && [dict get $spare_high_inputs $role] eq [[$iterm getMTerm] getName]} {
+          if {[$iterm getNet] ne [$block findNet ${group}_high]} {
+            lappend untied ${group}_$role/[[$iterm getMTerm] getName]
+          }
         } elseif {$low eq "NULL" || [$iterm getNet] ne $low} {
           lappend untied ${group}_$role/[[$iterm getMTerm] getName]
         }
@@ -667,7 +671,7 @@ if {$spare_pool} {
   result [expr {[dict size $groups] == $spare_group_count && [llength $incomplete] == 0}] spare_groups \
     "[dict size $groups] groups of [dict size $roles] cells (planned $spare_group_count) [lrange $incomplete 0 4]"
   result [expr {[dict size $groups] > 0 && [llength $untied] == 0 && [llength $touch] == 0}] spare_ties \
-    "[llength $untied] inputs off the group's tie-low [lrange $untied 0 4],\
+    "[llength $untied] inputs off the group's tie cells [lrange $untied 0 4],\
  [llength $touch] cells or tie nets with the wrong dont_touch [lrange $touch 0 4]"
   result [expr {[dict size $groups] > 0 && [llength $off_clock] == 0}] spare_clock \
     "[llength $off_clock] spare flops not clocked from $spare_clock_gate [lrange $off_clock 0 4]"

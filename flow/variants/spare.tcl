@@ -45,3 +45,7 @@ set spare_group {
   tie_high   TIEHIx1_ASAP7_75t_L
   tie_low    TIELOx1_ASAP7_75t_L
 }
+
+# Every other input is tied low. The tie-high drives one, so that its pin is wired and keeps
+# a way in that a fix can take; an unwired pin is often shut in by the routing over it.
+set spare_high_inputs {xor B}

@@ -1,0 +1,72 @@
+include = ["signoff/turda_dsc_spare.limits.toml", "signoff/turda_dsc.common.toml"]
+name = "turda_dsc_eco2"
+design = "build/eco2/design.json"
+patience = 3
+
+# the modes' constraints, the word period of 909 ps read first in func mode, and the ADC
+# macro with the grade's copy of its simulation model, which takes the word period from
+# +word_period_ns (1.0 ns by default)
+[[mode]]
+name = "func"
+sdc = ["constraints/func_fast.sdc", "constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "turda_adc"
+lef = "views/turda_adc.lef"
+lib = { slow = "views/turda_adc_ss.lib", typical = "views/turda_adc_tt.lib", fast = "views/turda_adc_ff.lib" }
+model = ["build/eco2/src/models/turda_adc.sv"]
+
+# Release 1.5, revision B, is a metal-only ECO on the routed database of revision A: spare
+# cells are rewired for the classifier's rule 1 and the revision field, and the ECO netlist
+# is proved against the patched RTL's synthesis.
+[files]
+synth = "build/eco2/synth/turda_dsc.v"
+def = "build/eco2/pnr/6_final.def"
+gds = "build/eco2/pnr/6_final.gds"
+
+# Only wires and vias on V1, M2, V2 and M3 may change: every cell keeps its master, place
+# and orientation, fill included, and the clock tree stays as it is. M1 is not in the held
+# list: every pin that the ECO joins or leaves is a VIA12, whose lower enclosure is drawn on
+# M1. The ECO stage checks that each of those enclosures lies inside its pin's M1 shape (182
+# vias in the first ECO run, none outside), so the M1 mask keeps its shapes.
+[frozen]
+start = "build/spare/pnr/6_final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.5 revision B is a metal-only ECO on the routed database of revision A"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# clock-gate and event FIFO rules checked inside the design, on RTL only (the netlist
+# flattens the units). held_record ends with a scan_en step for the register-gate watcher.
+[[extra_bench]]
+top = "tb_turda_dsc"
+files = ["build/eco2/src/tb/adc_feed_pkg.sv", "build/eco2/src/tb/dsc_ref_pkg.sv", "build/eco2/src/tb/dsc_check_pkg.sv", "build/eco2/src/tb/dsc_gate_watch.sv", "build/eco2/src/tb/dsc_power_gate_watch.sv", "build/eco2/src/tb/tb_turda_dsc.sv"]
+plusargs = ["+test=adapt +gates +word_period_ns=0.909", "+test=wreset +gates +word_period_ns=0.909", "+test=disable +gates +word_period_ns=0.909", "+test=classify_adjacent +gates +word_period_ns=0.909", "+test=held_record +gates +word_period_ns=0.909"]
+timescale = "1ns/1ps"
+
+# The chains are stitched by location on this placement, and one ends on the word access
+# unit's fabric-side request payload, as in releases 1.0 to 1.2.
+[[crossing]]
+scheme = "other"
+from = ["u_access.*"]
+to = ["scan_out"]
+reason = "scan chain ends; scan_out only shifts in shift mode, where both trees run on scan_clk"
