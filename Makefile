@@ -409,6 +409,16 @@ families:
 	  DSC_FAMILIES_OUT=$(BUILD)/families/$(FAMILIES_STAGE).tsv $(PNR_RUN) scripts/timing/families.tcl \
 	  | grep -v -e '^read ' -e '^\[INFO'
 
+# slack through the pins that the metal-only fix of release 1.5 reads or drives, on a final
+# database, at the slow and the fast corner
+.PHONY: eco_paths
+
+eco_paths:
+	@for corner in slow fast; do \
+	  DSC_CORNER=$$corner DSC_CHECK_DESIGN=$(FINAL_DB) DSC_CHECK_SPEF=$(PNR_DIR)/6_final.spef \
+	    $(PNR_RUN) scripts/timing/eco_paths.tcl | grep -v -e '^read ' -e '^\[INFO' || exit 1; \
+	done
+
 check_floorplan: $(PLACE_DB)
 	DSC_CHECK_DESIGN=$(PLACE_DB) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(PNR_DIR)/logs/check_floorplan.log
@@ -550,8 +560,7 @@ SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 ifeq ($(SOURCE_BUILD),build)
 XCHECK_ARGS :=
 else
-RELEASED_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-XCHECK_ARGS := -o $(BUILD)/xcheck $(foreach file,$(RELEASED_RTL),-r $(file)=$(SOURCE_BUILD)/src/$(file))
+XCHECK_ARGS := -o $(BUILD)/xcheck -d $(DESIGN_JSON)
 endif
 ifneq ($(WORD_PERIOD_ARGS),)
 XCHECK_ARGS += -m $(SOURCE_BUILD)/src/models/turda_adc.sv -p $(WORD_PERIOD_ARGS)
@@ -582,9 +591,9 @@ own_checks:
 
 # A release runs it as make signoff SIGNOFF_FLAGS=--release. Release 1.0 with its ECO, each
 # derivative, and revision A with the metal-only ECO on it are independent chains, which
-# run SIGNOFF_JOBS at a time once the shared netlist of the released ECO exists.
+# run SIGNOFF_JOBS at a time (each sign-off takes a few cores and up to about 6 GB) once the shared netlist of the released ECO exists.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
+SIGNOFF_JOBS ?= 3
 SIGNOFF_CHAINS := base $(RELEASE_VARIANTS)
 .PHONY: $(addprefix signoff_chain_,$(SIGNOFF_CHAINS))
 

@@ -240,6 +240,19 @@ proc move_loads {from to} {
 
 source $eco_script
 
+# The other nets of a logic cell with a pin that changed nets are routed again with it
+# where they lie on the ECO's layers alone, so that the router can make way at that cell.
+foreach name [dict keys $reconnected] {
+  if {[string match spare_* $name]} {
+    continue
+  }
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+      mark_changed [$iterm getNet]
+    }
+  }
+}
+
 # the base stays: every cell with its master, place and orientation
 if {[base_cells] ne $base_before} {
   error "the ECO changed cells of the base"

@@ -14,7 +14,7 @@ set tech [ord::get_db_tech]
 
 # Changed nets: new ones are routed whole. An existing net keeps its wiring, and its new
 # pins move to a branch net whose pin is a piece of the net's own wire on the ECO's layers,
-# clear of its pins and nearest the new ones. Its other shapes stand as obstructions here.
+# clear of its pins and nearest the new ones.
 set changed {}
 set channel [open $pnr_dir/5_3_changed_nets.txt]
 foreach line [split [string trim [read $channel]] "\n"] {
@@ -100,13 +100,46 @@ dict for {name entry} $changed {
     puts "$name: routed whole, its wire lies by its pins on $metal_eco_layers"
     continue
   }
+  # wires that touch the pin join it; the rest of the net stays as its special wire, and a
+  # via on the pin leaves its other metal there
   set pin_boxes {}
-  foreach box $boxes {
-    lassign $box layer x0 y0 x1 y1
-    if {[boxes_touch $box $anchor]} {
-      lappend pin_boxes $box
-    } else {
-      odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+  set special [odb::dbSWire_create $net ROUTED]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {![$shape isVia]} {
+      set box [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[boxes_touch $box $anchor]} {
+        lappend pin_boxes $box
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] {*}[lrange $box 1 4] NONE
+      }
+      continue
+    }
+    set via [$shape getTechVia]
+    set bbox [$via getBBox]
+    set dx [expr {[$shape xMin] - [$bbox xMin]}]
+    set dy [expr {[$shape yMin] - [$bbox yMin]}]
+    set parts {}
+    set on_pin 0
+    foreach part [$via getBoxes] {
+      set part_box [list [[$part getTechLayer] getName] [expr {[$part xMin] + $dx}] [expr {[$part yMin] + $dy}] \
+        [expr {[$part xMax] + $dx}] [expr {[$part yMax] + $dy}]]
+      lappend parts $part_box
+      if {[boxes_touch $part_box $anchor]} {
+        set on_pin 1
+      }
+    }
+    if {!$on_pin} {
+      odb::dbSBox_create $special $via $dx $dy NONE
+      continue
+    }
+    foreach part_box $parts {
+      set layer [$tech findLayer [lindex $part_box 0]]
+      if {[$layer getType] eq "ROUTING" && [$layer getName] ne [lindex $anchor 0]} {
+        odb::dbSBox_create $special $layer {*}[lrange $part_box 1 4] NONE
+      }
     }
   }
   set branch [odb::dbNet_create $block eco_branch_$index]

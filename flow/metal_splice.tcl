@@ -260,5 +260,25 @@ if {[llength $unrouted] > 0} {
 
 write_db $pnr_dir/5_3_eco.odb
 
-# rule check of the whole spliced layout, where the routing session saw only stand-ins
+# Rule check of the whole spliced layout, where the routing session saw only stand-ins.
+# A wire end that leads nowhere and a net's shapes that overlap one another are the
+# splice's own and break no rule; anything else stops the stage.
 detailed_route -check_only -output_drc $pnr_dir/5_3_eco_drc.rpt -verbose 1
+set channel [open $pnr_dir/5_3_eco_drc.rpt]
+set kinds {}
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^violation type: (.+)$} $line -> kind]} {
+    dict incr kinds [string trim $kind]
+  }
+}
+close $channel
+set broken {}
+dict for {kind count} $kinds {
+  puts "rule check after the splice: $count $kind"
+  if {$kind ni $metal_eco_splice_kinds} {
+    lappend broken "$count $kind"
+  }
+}
+if {[llength $broken] > 0} {
+  error "metal ECO: the spliced layout breaks rules: [join $broken {, }]"
+}

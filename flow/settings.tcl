@@ -168,6 +168,7 @@ set metal_eco_masks {V1 M2 V2 M3}
 set metal_eco_anchor_length 0.5
 set metal_eco_pin_layers {M1}
 set metal_eco_joint_gap 18
+set metal_eco_splice_kinds {DeadEnd Overlap}
 
 # clock tree, all of SLVT cells
 set clock_wire_layer M5

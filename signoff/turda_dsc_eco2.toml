@@ -31,7 +31,7 @@ gds = "build/eco2/pnr/6_final.gds"
 # Only wires and vias on V1, M2, V2 and M3 may change: every cell keeps its master, place
 # and orientation, fill included, and the clock tree stays as it is. M1 is not in the held
 # list: every pin that the ECO joins or leaves is a VIA12, whose lower enclosure is drawn on
-# M1. The ECO stage checks that each of those enclosures lies inside its pin's M1 shape (182
+# M1. The ECO stage checks that each of those enclosures lies inside its pin's M1 shape (212
 # vias in the first ECO run, none outside), so the M1 mask keeps its shapes.
 [frozen]
 start = "build/spare/pnr/6_final.def"
@@ -54,6 +54,14 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The ECO run of r29 routed 52 nets again: 24 new, the tie nets of the two groups it used
+# and of the tie-high's group, the count and window-code nets, the accept net, ID bit 0 and
+# the other nets of the logic cells whose pins changed nets. The bound leaves room for a
+# few more.
+[[goal]]
+figure = "nets_rerouted"
+max = 60
 
 # clock-gate and event FIFO rules checked inside the design, on RTL only (the netlist
 # flattens the units). held_record ends with a scan_en step for the register-gate watcher.

@@ -8,14 +8,16 @@ out=build/xcheck
 replacements=()
 adc_model=models/turda_adc.sv
 plusargs=()
-while getopts "s:o:r:m:p:" option; do
+design=design.json
+while getopts "s:o:r:m:p:d:" option; do
   case $option in
     s) seed=$OPTARG ;;
     o) out=$OPTARG ;;
     r) replacements+=("$OPTARG") ;;
     m) adc_model=$OPTARG ;;
     p) plusargs+=("$OPTARG") ;;
-    *) echo "FAIL xcheck: usage: run.sh [-s SEED] [-o FOLDER] [-r RTL_FILE=REPLACEMENT]... [-m ADC_MODEL] [-p +PLUSARG]..."; exit 1 ;;
+    d) design=$OPTARG ;;
+    *) echo "FAIL xcheck: usage: run.sh [-s SEED] [-o FOLDER] [-d DESIGN_JSON] [-r RTL_FILE=REPLACEMENT]... [-m ADC_MODEL] [-p +PLUSARG]..."; exit 1 ;;
   esac
 done
 mkdir -p "$out"
@@ -23,9 +25,10 @@ mkdir -p "$out"
 # kit cells that the RTL instantiates, in every Vt flavor
 python3 scripts/targets/kit_cells.py "$out/cells.v" || { echo "FAIL xcheck: no cell models"; exit 1; }
 
-# file list: the RTL of design.json, a replacement where one is given, then models and bench
-rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') \
-  || { echo "FAIL xcheck: design.json cannot be read"; exit 1; }
+# file list: the RTL of the design description, a replacement where one is given, then
+# models and bench
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || { echo "FAIL xcheck: $design cannot be read"; exit 1; }
 {
   for file in $rtl; do
     for replacement in "${replacements[@]}"; do
@@ -45,7 +48,7 @@ while read -r file; do
   [ -r "$file" ] || { echo "FAIL xcheck: $file cannot be read"; exit 1; }
 done < "$out/files.f"
 for replacement in "${replacements[@]}"; do
-  grep -qx "${replacement#*=}" "$out/files.f" || { echo "FAIL xcheck: ${replacement%%=*} is not in design.json"; exit 1; }
+  grep -qx "${replacement#*=}" "$out/files.f" || { echo "FAIL xcheck: ${replacement%%=*} is not in $design"; exit 1; }
 done
 
 timeout 600 tools/simulate.sh "$out/files.f" xcheck_tb "$seed" "${plusargs[@]}" > "$out/sim.log" 2>&1
