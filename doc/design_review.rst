@@ -14,7 +14,9 @@ a review of the plan of the low-power derivative (release 1.3), and rows F1 to
 F6 from findings on its sources and layouts as built (runs r18 to r20). Rows
 V1 to V4 come from a review of the plan of the 1.1 GHz speed grade (release
 1.4), and rows G1 to G4 from findings on its sources and layouts as built
-(runs r24 to r26). Rows T1 to T4 come from a review of the clock
+(runs r24 to r26). Rows W1 to W4 come from a review of the plan of release
+1.5 (spare cells and a metal-only ECO), and rows X1 to X7 from findings on its
+layouts and ECO runs (runs r28 and r29). Rows T1 to T4 come from a review of the clock
 tree as built, with its one gate per enable at the root instead of one per
 branch tap, its trunk layers and the position of its test mux. Every case
 held, and the fixes are part of the interface specification and the
@@ -579,3 +581,104 @@ sign-off run r09.
      - None: the report ranks families and decides levers; closure is judged
        by sign-off alone.
      - r24
+   * - W1
+     - A select on the rule-1 term, the end of the classifier's worst path
+       (``u_corr.s_ma`` to ``u_class.offset_run``), would cost an AO level,
+       its pins and about 20 um of wire to a spare group, about 105 ps at SS,
+       and miss setup.
+     - serious
+     - The fix keeps the rule-1 term as it is. Four spare flops keep the
+       count of the last accepted window, and the count that the next window
+       reads, and that ``offset_run`` holds between windows, takes them where
+       the registered code shows a rule-1 window away from window 0. The RTL
+       patch has the same structure, and AO21 and AO22 cells, two flops and a
+       group at each unit's register centroid are in the pool.
+     - ``make eco_paths`` on revision A before the ECO and on revision B
+       (r29): the rule-1 endpoints keep +79.1 and +78.2 ps at SS; sign-off
+       setup of ``turda_dsc_eco2``
+   * - W2
+     - The router reroutes neighbours and clock trunks whatever their wire
+       type, and the flow's ECO routing uses M2 to M7, so the held layers
+       could not be held.
+     - serious
+     - Changed nets route on M2 and M3 alone in a scratch session where every
+       other net is special wire, and the wiring is spliced back. An existing
+       net keeps its wire but the stubs to pins it lost, and its new pins join
+       it by a branch (X3).
+     - sign-off's frozen check with its layer list, and ``nets_rerouted``
+       (r29)
+   * - W3
+     - An ECO built as release 1.1 was built would take 1.0's database,
+       settings, 1,000 ps constraints and sources, and run the timing ECO stage
+       that adds buffers.
+     - serious
+     - Revision B builds as ``make VARIANT=spare ECO=eco2`` from revision A's
+       database, settings, period and sources (patches of eco1, low_power,
+       fast, spare, then eco2), without the timing ECO stage.
+     - sign-off's frozen, sdc and power checks of ``turda_dsc_eco2`` (r29)
+   * - W4
+     - Two more bench runs would break sign-off's limit of twelve.
+     - serious
+     - The new cases run inside ``classify_adjacent``.
+     - sign-off's design and bench checks of ``turda_dsc_eco2``; each new case
+       fails on the revision A sources
+   * - X1
+     - M1 can't be held: every pin that the ECO joins or leaves is a VIA12,
+       whose lower enclosure is drawn on M1, and sign-off counts those vias as
+       M1 changes (40 nets in the first ECO sign-off).
+     - minor
+     - M1 leaves the held list with that reason. The ECO stage checks that the
+       enclosure of each new or removed VIA12 lies inside its pin's M1 shape
+       (212 vias, none outside), so the M1 mask keeps its shapes.
+     - the ECO stage's report (r29)
+   * - X2
+     - A pin that revision A leaves unwired can be shut in by the routing over
+       it: the router found no way into the tie-high of the AHB unit's group.
+     - minor
+     - Each group's tie-high drives its XOR's second input, so its pin is wired
+       and keeps a way in. A group's tie-low net is routed again with every
+       ECO that uses the group, and so are the other nets of a logic cell
+       whose pin changes net where they lie on M2 and M3 alone.
+     - the ECO runs of r29
+   * - X3
+     - The router tears up the whole wire of a net that gains or loses a pin
+       and routes it anew, so nets that reach M4 to M6 lost those layers (9
+       nets in the first ECO try).
+     - serious
+     - An existing net with wire on a held layer keeps it. Its stubs to lost
+       pins go, one shape at a time while its pins and held shapes stay
+       joined, on V1 to M3 only; new pins move to a branch net whose pin is a
+       piece of the net's own M2 or M3 wire, and the branch's wiring is added
+       to the net after routing.
+     - the ECO stage's report of layers changed; sign-off's frozen check (r29)
+   * - X4
+     - The scratch session's rule check counts stand-ins (obstructions, a
+       branch's pin) and stops early, and a real end-of-line spacing between a
+       moved pin's new via and its neighbour's wire stayed there.
+     - minor
+     - The ECO stage checks the whole spliced layout and stops on any rule
+       other than a dead wire end or a net's own overlap (seen to stop on a
+       bad input); the other nets of a touched logic cell are routed again
+       with it (X2), which cleared the end-of-line case.
+     - sign-off's routing check of ``turda_dsc_eco2`` (r29)
+   * - X5
+     - The extraction saw two branch nets as open where the branch landed a
+       few nm beyond a point of the old wire or ran along it.
+     - minor
+     - The splice cuts the old wire at a landing point inside a segment,
+       adds a joint where the landing is within one wire width of a point, and
+       leaves out branch wires that run along the old wire.
+     - sign-off's parasitics check of ``turda_dsc_eco2`` (r29)
+   * - X6
+     - The revision tie left with no connection counted as a removed cell.
+     - minor
+     - It keeps a net of its own, with no load.
+     - ``cells_removed`` of 0 in sign-off (r29)
+   * - X7
+     - The revision ties change the synthesis of the whole block (36,112
+       cells against 1.4's 36,550), and the target family read -41.0 ps at
+       placement (1.4: +9.3 ps).
+     - minor
+     - None needed: repair after the tree and routing closed it, +45.7 ps in
+       the final family report.
+     - the family reports of r28

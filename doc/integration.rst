@@ -794,6 +794,115 @@ What changes for the SoC against 1.3:
   118 ps more setup at SS; its cause, like that of the other moves, was not
   traced.
 
+Release 1.5
+-----------
+
+Release 1.5 has two revisions of the 1.1 GHz block. Revision A is release 1.4
+laid out again with a pool of spare cells and a metal revision field; revision
+B changes only V1, M2, V2 and M3 of revision A. The hand-off views are in
+``build/spare/handoff/`` and ``build/eco2/handoff/`` (``make handoff``).
+
+How the SoC tells them apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID (offset 0x00)
+     - Rule 1 of the classifier
+   * - 1.0 to 1.4, 1.5 revision A
+     - 0x0D5C_0100
+     - the offset run count is set to 0
+   * - 1.5 revision B
+     - 0x0D5C_0101
+     - the offset run count is left as it is
+
+Software that reads reader-offset faults from the defect map or the events
+reads bits 7:0 of ID: from revision B on, an offset run that media defects
+interrupt reaches code 10 at the N_OFFSET-th threshold hit, counting the hits
+before and after the defects, where earlier revisions start counting again.
+
+What changes for the SoC against 1.4:
+
+* Nothing at the boundary: the outline, the LEF's pins and obstructions, the
+  keep-outs, the supply mesh, the port clocks, the register map and the
+  software sequence are those of 1.4, at 909 ps.
+* Revision A is a new layout, so its models, netlists, SPEF and GDS are new.
+  Revision B's GDS differs from A's on V1, M2, V2 and M3 alone, so a
+  metal-only tape-out of B reuses A's base masks.
+* Power: 50.56 mW in the workload at TT (1.4: 50.32 mW), both revisions. The
+  word-clock tree takes 240.7 ps at SS and 153.3 ps at FF to its latest sink,
+  with 26.5 and 14.3 ps of skew.
+* Timing models, worst arc of each kind, from the views of both revisions and
+  of 1.4 (ps; setup and hold are what the block asks of the SoC, a delay is
+  clock to output):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Ports, arc
+       - 1.4, SS
+       - A, SS
+       - B, SS
+       - 1.4, FF
+       - A, FF
+       - B, FF
+     * - AHB outputs, delay from ``hclk``
+       - 540.2
+       - 580.6
+       - 580.6
+       - 253.7
+       - 271.4
+       - 271.4
+     * - AHB inputs, setup to ``hclk``
+       - 546.5
+       - 549.8
+       - 549.8
+       - 262.9
+       - 263.3
+       - 263.3
+     * - AHB inputs, hold to ``hclk``
+       - -31.4
+       - 14.6
+       - 14.6
+       - 7.5
+       - 25.3
+       - 25.3
+     * - event outputs, delay from ``evt_clk``
+       - 295.4
+       - 304.0
+       - 304.0
+       - 125.5
+       - 129.4
+       - 129.4
+     * - ``evt_ready``, setup to ``evt_clk``
+       - 336.6
+       - 363.9
+       - 363.9
+       - 194.4
+       - 204.3
+       - 204.3
+     * - servo inputs, setup to ``servo_clk``
+       - 325.4
+       - 340.1
+       - 340.1
+       - 173.2
+       - 175.5
+       - 175.5
+     * - ``hresetn``, setup to ``hclk``
+       - 242.7
+       - 125.7
+       - 125.7
+       - 116.2
+       - 53.6
+       - 53.6
+
+  Revision B's arcs are within 0.1 ps of A's. A's against 1.4 follow the new
+  synthesis and placement: the AHB read data leave up to 40.4 ps later at SS
+  and the AHB inputs ask up to 46 ps more hold at SS, ``evt_ready`` asks
+  27.3 ps more setup. Sign-off's port budgets pass on both revisions; the
+  causes of the moves were not traced path by path.
+
 Software sequence
 -----------------
 

@@ -329,14 +329,22 @@ Each classified window gets a 2-bit code:
 The rules, in order:
 
 1. If S_MA >= T_CROSS (S_MA compared as a signed number, so a negative sum
-   never passes) and either S_MM >= T_MAIN or S_AA >= T_MAIN, the code is 01
-   and the offset run count is set to 0.
+   never passes) and either S_MM >= T_MAIN or S_AA >= T_MAIN, the code is 01.
+   In release 1.5 revision B the offset run count is left as it is; up to
+   revision A it is set to 0.
 2. Otherwise, if S_AA >= T_ADJ, the offset run count is incremented (held at
    15), and the code is 10 if the count is then at least N_OFFSET (an N_OFFSET
    of 0 acts as 1), else 00.
 3. Otherwise the offset run count is set to 0 and the code is 00.
 
-The offset run count is set to 0 at each wedge start and at each run start.
+The offset run count is set to 0 at each wedge start and at each run start,
+so window 0 of a wedge starts from 0 in every revision.
+
+A media defect that passes under a head that is off track interrupts an
+offset run. Up to revision A it restarts the run, so a sustained
+reader-offset fault that defects interrupt is reported late or never. In
+revision B the run goes on: with N_OFFSET = 4, offset windows O O, a defect
+window, then O O give codes 00 00 01 00 10.
 
 A media defect gives correlated error bursts on both readers, whichever track
 carries most of the energy, so rule 1 accepts the energy of either track. Up to
@@ -508,8 +516,8 @@ CTRL.RUN is 1.
    * - 0x00
      - ID
      - RO
-     - 0x0D5C_0100
-     - identification
+     - 0x0D5C_0100 (0x0D5C_0101 in 1.5 revision B)
+     - identification; bits 7:0 are the metal revision
    * - 0x04
      - CTRL
      - RW
@@ -770,3 +778,14 @@ Revisions
        is that of 1.3, cycle for cycle, and the adaptation delay (6) and
        every latency in cycles are unchanged.
      - A faster drive runs its ADC at 2.2 GS/s per reader.
+   * - 1.5 A
+     - None at the ports: every port, register, response and event is that
+       of 1.4, cycle for cycle. Bits 7:0 of ID are the metal revision, 0x00,
+       each bit driven by a tie cell of its own, and the layout holds a pool
+       of spare cells.
+     - A base that can be fixed in metal alone.
+   * - 1.5 B
+     - Rule 1 of the classifier leaves the offset run count as it is. ID
+       reads 0x0D5C_0101. Revision A's cells and masks but V1, M2, V2 and M3.
+     - A sustained reader-offset fault that media defects interrupted was
+       reported late or never.

@@ -1372,6 +1372,154 @@ Sign-off figures of run r25 beside those of release 1.3 (run r23).
 The floorplan check centres the grade's utilization band on its own first
 placement, 69.1 +/- 1.0%, and reports 1.3's 68.98% beside it.
 
+Spare cells and a metal-only ECO (release 1.5)
+-----------------------------------------------
+
+Release 1.5 makes the 1.1 GHz block ready for fixes in metal alone, and makes
+the first such fix. Revision A is the block of release 1.4 laid out again with
+a pool of spare cells and a metal revision field in ID. Revision B is a
+metal-only ECO on revision A's routed database: every cell keeps its master,
+place and orientation, fill included, and only wires and vias on V1, M2, V2
+and M3 change. Releases 1.0 to 1.4 are built and signed off as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Configuration
+     - Build
+     - Sources
+   * - A
+     - ``signoff/turda_dsc_spare.toml``
+     - ``make VARIANT=spare`` in ``build/spare/``
+     - 1.4's with ``spare/rtl.patch``
+   * - B
+     - ``signoff/turda_dsc_eco2.toml``
+     - ``make VARIANT=spare ECO=eco2`` in ``build/eco2/``
+     - A's with ``eco/eco2/*.patch``
+
+Both include the locked limits of the 1.1 GHz grade (``turda_dsc_spare.limits.toml``),
+and revision A reads the settings of 1.2, 1.3 and 1.4 before
+``flow/variants/spare.tcl``.
+
+Revision field
+~~~~~~~~~~~~~~
+
+Bits 7:0 of ID are the metal revision. The wrapper ``dsc_revision`` in the AHB
+unit instantiates one kit tie cell per bit, as the clock-gate wrapper
+instantiates its cell, so that synthesis keeps one cell per bit and repair
+never buffers it (the ties and their nets are dont_touch in the layout). The
+pool script places the eight ties beside the AHB unit's spare group, the
+farthest 3.1 um from a spare tie-high. Revision A reads 0x0D5C_0100, as 1.0 to
+1.4 do. A revision moves a bit by handing the bit's net to a spare tie of the
+other value; revision B does so for bit 0 and reads 0x0D5C_0101.
+
+Spare pool
+~~~~~~~~~~
+
+The pool is made after global placement and scan stitching, by
+``flow/spare_pool.tcl``, which finds the rows, the memories, the row gap's bus
+register region and each unit's registers by query. It stands outside the
+function: no spare drives a functional net, every spare flop is outside the
+scan chains, and sign-off's equivalence and RTL checks prove revision A
+against its RTL with the spares in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Where
+   * - 24
+     - a grid over the band above the memory rows (10 by 2) and the column
+       above the ADC halo (2 by 2), at about 20 um pitch
+   * - 2
+     - in the row gap, 4 um either side of the lower row's bus registers
+   * - 17
+     - one at the register centroid of each unit, moved to the nearest row
+       where the centroid falls on a memory
+
+A group holds 18 cells, named ``spare_NN_ROLE``: an INVx1 and an INVx3, a
+BUFx2 and a BUFx4, two NAND2, two NOR2, an AO21, two AO22, an AOI22, an OAI22
+and an XOR2 (all LVT), two DFFHQNx1 (RVT), a tie-high and a tie-low. The
+AO cells give a select in one non-inverting level. Every gate input is tied to
+the group's tie-low, but the XOR's second input, which the tie-high drives so
+that its pin is wired and keeps a way in. The flops have their data tied low
+and their clock on the word clock's free branch, so the tree builder balances
+them with the other sinks, and a fix that needs state finds a clocked flop
+without a change to the tree. The pool holds no clock gate, since revision B
+keeps the clock tree. Gates, ties and tie nets are dont_touch; the flops are
+not, since a dont_touch flop stops the tree builder, and they are of the
+highest threshold, which leakage recovery would give them anyway. The 774
+spare cells take 91.5 um2 (0.5% of the core) and are counted apart: the
+utilization band (68.9 +/- 1.0%, 1.4: 69.06%) is measured at global
+placement, before them. The floorplan check counts the groups, checks each
+group's cells, ties, clocks and dont_touch, and gives the largest Manhattan
+distance from a site of the band or the column to a group's centre (21.0 um,
+limit 22 um).
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+The ECO stage replaces the timing ECO stage, which adds buffers and does not
+run on revision B. It runs in three sessions on revision A's final database:
+
+1. ``flow/metal_eco.tcl`` reads the database and sources the fix
+   (``eco/eco2/metal.tcl``), which finds the changed registers, the nets it
+   reads and the nearest free spares by query and rewires spare pins from
+   their tie nets. A net that lies on V1 to M3 alone is routed again whole,
+   and so are the tie nets of every group the fix uses and the other nets of
+   a logic cell whose pin changes net. A net with wire on a held layer keeps
+   it and loses only its stubs to pins it lost, on V1 to M3, shape by shape
+   while its pins and held shapes stay joined.
+2. ``flow/metal_route.tcl`` reads the patched DEF into a scratch session,
+   turns every other net into special wire, which the router leaves as it
+   is, moves the new pins of an existing net to a branch net whose pin is a
+   piece of that net's M2 or M3 wire, and routes the changed nets and the
+   branches on M2 and M3.
+3. ``flow/metal_splice.tcl`` adds the new wiring to the patched database, a
+   branch's to its net, checks that every VIA12 that changed has its M1
+   enclosure inside its pin, reports the layers that changed by net, and
+   runs the router's rule check on the whole layout. It stops on any rule
+   but the splice's own dead wire ends and overlaps of a net with itself.
+
+No cell is added, removed, moved or resized. Sign-off's frozen check holds
+the base layers, ports, pins, pin order, outline and clock tree, and V3 and M4
+to M9. M1 is not held: a pin that gains or loses a connection does so through a
+VIA12, whose lower enclosure is drawn on M1, and the stage shows that every
+such enclosure lies inside its pin's M1 shape.
+
+The fix of revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+Rule 1 must leave the offset run count as it is. A select on the rule-1 term
+would sit at the end of the classifier's worst path, so the count is kept
+beside it instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - RTL
+     - Spare cells
+   * - ``kept_run``
+     - the count of the last accepted window, loaded on ``accept``
+     - four flops, each with an AOI22 or OAI22 as its load select
+   * - ``kept_select``
+     - ``win.code`` is 01 and ``win.index`` is not 0
+     - two NAND2, two NOR2, an AO21 and inverters, from the window registers
+   * - ``run_count``
+     - ``kept_select ? kept_run : offset_run``, the count that the next
+       window reads, and what ``offset_run`` holds between windows
+     - four AO22, which take every load of ``offset_run`` but its scan path
+
+``offset_run`` is still cleared by rule 1, and reloaded from ``kept_run`` in
+the cycle after, so the rule-1 term gains no pin and no level. The RTL patch
+(``eco/eco2/rtl.patch``) is written in this structure, so that equivalence
+holds register for register. The fix has no reset of its own: the first
+window after any reset is window 0, whose base is 0 whatever the kept count
+holds. Its timing is in run r29 (``make eco_paths``): the rule-1 endpoints keep
++78.2 ps at SS (revision A: +79.1 ps), the kept count +425.5 ps.
+
 Verification
 ------------
 

@@ -297,3 +297,21 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 1 track
      - 0
      - 40,881 cells, 69.06% at global placement, 27,000 um2 die
+   * - r28, release 1.5 revision A, first placement, route and sign-off
+     - e1b1d60
+     - sign-off with ``--record`` (PASS); power 50.56 mW
+     - +38.6
+     - 0
+     - worst +10.3 (sign-off)
+     - 0
+     - 0
+     - 41,595 cells (774 spare), 68.92% at global placement, 27,000 um2 die
+   * - r29, release 1.5 revision B, metal-only ECO on r28
+     - e1b1d60
+     - sign-off with ``--record`` (PASS); 0 cells added, removed, moved or resized, 52 nets rerouted
+     - +38.6
+     - 0
+     - worst +10.3 (sign-off)
+     - 0
+     - 0
+     - 41,595 cells, 35 spares in use

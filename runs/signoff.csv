@@ -44,6 +44,21 @@ turda_dsc_eco1,setup_slack_ns,0.035062
 turda_dsc_eco1,synth_cells,36949
 turda_dsc_eco1,timed_endpoints,26205
 turda_dsc_eco1,wire_length_um,380415
+turda_dsc_eco2,bench_cycles,37192
+turda_dsc_eco2,bench_samples_per_cycle,2
+turda_dsc_eco2,cell_area_um2,6097.87
+turda_dsc_eco2,core_area_um2,18307.6
+turda_dsc_eco2,die_area_um2,26999.6
+turda_dsc_eco2,excepted_endpoints,654
+turda_dsc_eco2,exceptions,13
+turda_dsc_eco2,hold_slack_ns,0.010346
+turda_dsc_eco2,max_delays_ns,0.909
+turda_dsc_eco2,period_ns,2.5
+turda_dsc_eco2,power_mw,50.5622
+turda_dsc_eco2,setup_slack_ns,0.038628
+turda_dsc_eco2,synth_cells,36456
+turda_dsc_eco2,timed_endpoints,26251
+turda_dsc_eco2,wire_length_um,357224
 turda_dsc_fast,bench_cycles,37192
 turda_dsc_fast,bench_samples_per_cycle,2
 turda_dsc_fast,cell_area_um2,6002.8
@@ -74,3 +89,18 @@ turda_dsc_low_power,setup_slack_ns,0.038681
 turda_dsc_low_power,synth_cells,36409
 turda_dsc_low_power,timed_endpoints,26243
 turda_dsc_low_power,wire_length_um,346286
+turda_dsc_spare,bench_cycles,37192
+turda_dsc_spare,bench_samples_per_cycle,2
+turda_dsc_spare,cell_area_um2,6097.87
+turda_dsc_spare,core_area_um2,18307.6
+turda_dsc_spare,die_area_um2,26999.6
+turda_dsc_spare,excepted_endpoints,654
+turda_dsc_spare,exceptions,13
+turda_dsc_spare,hold_slack_ns,0.010346
+turda_dsc_spare,max_delays_ns,0.909
+turda_dsc_spare,period_ns,2.5
+turda_dsc_spare,power_mw,50.5612
+turda_dsc_spare,setup_slack_ns,0.038628
+turda_dsc_spare,synth_cells,36095
+turda_dsc_spare,timed_endpoints,26243
+turda_dsc_spare,wire_length_um,356951
