@@ -116,7 +116,7 @@ export DSC_ADC_LIB_FAST := $(abspath $(ADC_LIB_FAST))
 export DSC_PNR_DIR := $(abspath $(PNR_DIR))
 export DSC_THREADS := $(PNR_THREADS)
 
-.PHONY: tools views check_views model picture eco_picture maps power_split synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
+.PHONY: tools views check_views model picture eco_picture metal_eco_picture maps power_split synth floorplan place cts route eco final bench check_floorplan check_final_floorplan equiv early ci signoff targets FORCE
 
 tools:
 	@for command in python3 sha256sum signoff $(TOOL_COMMANDS); do \
@@ -554,6 +554,14 @@ eco_picture: $(FINAL_DB)
 	QT_QPA_PLATFORM=offscreen DSC_PICTURE_DEF=$(PNR_DIR)/6_final.def DSC_PICTURE_PNG=doc/$(ECO)_cells.png \
 	  DSC_PICTURE_CELLS='*$(ECO)_*' DSC_PICTURE_WIDTH=480 \
 	  openroad -gui -exit -no_init -threads $(PNR_THREADS) flow/eco_picture.tcl
+
+# a metal-only ECO's layout with its spare cells and changed nets marked, and a window
+# around them
+metal_eco_picture: $(FINAL_DB)
+	@test -n "$(METAL_ECO)" || { echo "metal_eco_picture needs VARIANT=NAME ECO=NAME"; exit 1; }
+	QT_QPA_PLATFORM=offscreen DSC_PICTURE_DEF=$(PNR_DIR)/6_final.def DSC_PICTURE_NETS=$(PNR_DIR)/5_3_changed_nets.txt \
+	  DSC_PICTURE_PNG=doc/layout_$(ECO).png DSC_PICTURE_DETAIL_PNG=doc/$(ECO)_cells.png DSC_PICTURE_WIDTH=640 \
+	  openroad -gui -exit -no_init -threads $(PNR_THREADS) flow/metal_eco_picture.tcl
 
 # targets that the sign-off command does not measure
 SIGNOFF_OUT := build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
