@@ -601,7 +601,7 @@ own_checks:
 # derivative, and revision A with the metal-only ECO on it are independent chains, which
 # run SIGNOFF_JOBS at a time (each sign-off takes a few cores and up to about 6 GB) once the shared netlist of the released ECO exists.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
 SIGNOFF_CHAINS := base $(RELEASE_VARIANTS)
 .PHONY: $(addprefix signoff_chain_,$(SIGNOFF_CHAINS))
 
@@ -612,7 +612,7 @@ signoff_chain_base:
 	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
-signoff_chain_%:
+$(addprefix signoff_chain_,$(RELEASE_VARIANTS)): signoff_chain_%:
 	@status=0; $(MAKE) VARIANT=$* final || status=1; \
 	signoff run signoff/$(DESIGN)_$*.toml $(SIGNOFF_FLAGS) || status=1; \
 	for eco in $(METAL_ECO_$*); do \
