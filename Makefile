@@ -601,7 +601,7 @@ own_checks:
 # derivative, and revision A with the metal-only ECO on it are independent chains, which
 # run SIGNOFF_JOBS at a time (each sign-off takes a few cores and up to about 6 GB) once the shared netlist of the released ECO exists.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 2
 SIGNOFF_CHAINS := base $(RELEASE_VARIANTS)
 .PHONY: $(addprefix signoff_chain_,$(SIGNOFF_CHAINS))
 

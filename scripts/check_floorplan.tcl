@@ -618,6 +618,7 @@ if {$spare_pool} {
   }
   set incomplete {}
   set untied {}
+  set used {}
   set touch {}
   set off_clock {}
   set centres {}
@@ -632,6 +633,7 @@ if {$spare_pool} {
       lappend incomplete "$group has [dict size $members] cells"
     }
     set low [$block findNet ${group}_low]
+    set ties [list $low [$block findNet ${group}_high]]
     set sum_x 0.0
     set sum_y 0.0
     dict for {role inst} $members {
@@ -639,6 +641,17 @@ if {$spare_pool} {
       set sequential [$master isSequential]
       if {$sequential == [$inst isDoNotTouch]} {
         lappend touch ${group}_$role
+      }
+
+      # a spare that drives a net of its own serves a metal fix, and its inputs are free
+      set in_use 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $ties} {
+          set in_use 1
+        }
+      }
+      if {$in_use} {
+        lappend used ${group}_$role
       }
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} {
@@ -648,11 +661,7 @@ if {$spare_pool} {
           if {[clock_source $iterm] ne $spare_clock_gate} {
             lappend off_clock ${group}_$role
           }
-        } elseif {[dict exists $spare_high_inputs $role] && [dict get $spare_high_inputs $role] eq [[$iterm getMTerm] getName]} {
-          if {[$iterm getNet] ne [$block findNet ${group}_high]} {
-            lappend untied ${group}_$role/[[$iterm getMTerm] getName]
-          }
-        } elseif {$low eq "NULL" || [$iterm getNet] ne $low} {
+        } elseif {!$in_use && [$iterm getNet] ni $ties} {
           lappend untied ${group}_$role/[[$iterm getMTerm] getName]
         }
       }
@@ -671,7 +680,7 @@ if {$spare_pool} {
   result [expr {[dict size $groups] == $spare_group_count && [llength $incomplete] == 0}] spare_groups \
     "[dict size $groups] groups of [dict size $roles] cells (planned $spare_group_count) [lrange $incomplete 0 4]"
   result [expr {[dict size $groups] > 0 && [llength $untied] == 0 && [llength $touch] == 0}] spare_ties \
-    "[llength $untied] inputs off the group's tie cells [lrange $untied 0 4],\
+    "[llength $used] spares in use, [llength $untied] inputs of free spares off their group's tie cells [lrange $untied 0 4],\
  [llength $touch] cells or tie nets with the wrong dont_touch [lrange $touch 0 4]"
   result [expr {[dict size $groups] > 0 && [llength $off_clock] == 0}] spare_clock \
     "[llength $off_clock] spare flops not clocked from $spare_clock_gate [lrange $off_clock 0 4]"
