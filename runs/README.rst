@@ -315,3 +315,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0
      - 41,595 cells, 35 spares in use
+   * - r30, release runs of 1.5 (not completed) and ``--release`` sign-off of revisions A and B
+     - 254bb45, 7f81cb7
+     - 1.0 and 1.1 signed off (first attempt); A and B SIGNOFF PASS with ``--release`` (third); the seven-configuration run did not complete
+     - +38.6
+     - 0
+     - worst +10.3 (sign-off)
+     - 0
+     - 0
+     - 41,595 cells (774 spare, 35 in use in B)

@@ -1,7 +1,7 @@
 # Turda-DSC
 
 Turda-DSC is the two-reader media defect scanner of a TDMR drive SoC. Every
-word-clock cycle (1.0 GHz, or 1.1 GHz in the speed grade of release 1.4) its
+word-clock cycle (1.0 GHz, or 1.1 GHz in the speed grade of releases 1.4 and 1.5) its
 ADC macro delivers two 6-bit samples from each reader. A 2x2 LMS equalizer
 forms main-track and adjacent-track outputs, a local PRBS regenerates the
 written pattern through a programmable 2D target, and the errors are
@@ -11,9 +11,52 @@ per-wedge statistics and a defect map are kept in sixteen 256x64 SRAMs and
 read out over an AHB-Lite slave on the 400 MHz fabric clock. The block is
 flat in ASAP7, with the ADC macro at its lower-left corner.
 
-![routed layout of release 1.4, the 1.1 GHz speed grade (run r27)](doc/layout_fast.png)
+![routed layout of release 1.5 revision B, the metal-only ECO on revision A, with the ECO's spare cells and changed nets highlighted (run r29)](doc/layout_eco2.png)
+
+The ECO's cells and nets in a window around them (x 143.9 to 164.1 um, y 95.2
+to 127.6 um):
+
+![the spare cells and nets of the metal-only ECO (run r29)](doc/eco2_cells.png)
 
 ## Status
+
+Release 1.5 makes the 1.1 GHz block ready for fixes in metal alone, and makes
+the first one. Revision A (`make VARIANT=spare`, `build/spare/`,
+`signoff/turda_dsc_spare.toml`) is release 1.4 laid out again with a pool of
+43 spare groups (774 cells, 91.5 um2, every logic site within 21.0 um of a
+group) and a metal revision field in bits 7:0 of ID, one tie cell per bit;
+it reads 0x0D5C_0100 and behaves as 1.4 at every port. Revision B (`make
+VARIANT=spare ECO=eco2`, `build/eco2/`, `signoff/turda_dsc_eco2.toml`) is a
+metal-only ECO on revision A's routed database: rule 1 of the classifier now
+leaves the offset run count as it is, so a reader-offset fault that media
+defects interrupt is still reported, and ID reads 0x0D5C_0101. The ECO
+rewires 35 spare cells by query and routes 52 nets again on M2 and M3, with
+every other net held; no cell is added, removed, moved or resized, and the
+masks that change are V1, M2, V2 and M3 (M1 keeps its shapes: every changed
+VIA12 has its M1 enclosure inside its pin, but sign-off counts those vias as
+M1 changes, so M1 is not in the held list; design review X1). The fix keeps
+the rule-1 term as it was (+78.2 ps at SS, revision A +79.1 ps): four spare
+flops keep the count, and the count's own path takes them. The
+specification (section Spare cells and a metal-only ECO), the interface
+specification (Classifier, Revisions) and the integration notes (Release
+1.5) describe both revisions.
+
+Both revisions were signed off on the working tree's layouts in runs r28 and
+r29 (**SIGNOFF PASS**, 29 and 30 checks, every own script passed on
+revision A). **Release 1.5 is not signed off as a release**: its release run
+(`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean
+checkout, seven configurations) did not reach its end in this session (run
+r30: the first attempt signed off 1.0 and 1.1 and skipped the derivatives
+through a make fault, since fixed; the second was stopped with every run of
+the session). From a clean checkout of commit 7f81cb7, the two revisions
+alone gave **SIGNOFF PASS with `--release`** (`turda_dsc_spare` 30 checks,
+`turda_dsc_eco2` 31, the record and the goals included), and every own script
+passed on both after the floorplan check learned to tell spares in use from
+free ones (run r30). Open for 1.5: the whole release run and `make handoff`
+of all seven configurations, and the hand-off QA of revision B in a release
+run; `signoff/pending` is empty.
+
+### Release 1.4
 
 Release 1.4 is the 1.1 GHz speed grade of the low-power block: the function,
 the register clock gates, the outline and the floorplan of release 1.3 at a
@@ -49,7 +92,8 @@ the timing models, and the layout picture, which came out as the same
 file), and 1.0 to 1.3 give those of r23; the files of those runs were not on
 the machine of r27, so no layout was compared byte for byte there. Every 1.4
 figure below comes from r27 unless it names another run. Later commits
-change documents only.
+add release 1.5 and leave the 1.4 sources, settings and configuration as
+they were; the release run of 1.5 signs off 1.4 again.
 
 Releases 1.0 to 1.3 stay as they were, buildable by `make final`, `make
 eco1`, `make VARIANT=compact final` and `make VARIANT=low_power final` and
@@ -65,6 +109,23 @@ cycle against the reference model, with only the word period changed; and
 every 1.4 netlist is proved equal to the 1.4 RTL.
 
 Known weaknesses, none of which fails a target:
+
+- Release 1.5: the router's own check in the ECO's scratch session counts
+  the stand-ins (a branch's pin, the held nets' obstructions) and stops
+  early, so the ECO stage judges the spliced layout with its own rule check
+  and stops on anything but the splice's dead wire ends and a net's overlaps
+  with itself (19 and 6 in r29); sign-off's routing and DRC checks pass.
+- Release 1.5: the pieces of held wire that led only to pins the ECO moved
+  stay as they were (on M4 for ID bit 0's net), since held layers may not
+  change; they are dead ends of their own net.
+- Release 1.5: M1 is not in the frozen check's held list (above); the
+  project's check that the M1 mask keeps its shapes compares via enclosures
+  with pin shapes and does not merge polygons.
+- Release 1.5: the revision ties change the whole synthesis (36,112 cells
+  against 1.4's 36,550), so revision A is a new netlist; its SLVT share is
+  22.1% (1.4: 17.1%), and the target family read -41.0 ps at placement before
+  repair closed it (+45.7 ps final).
+- Release 1.5: the power split by unit was not run on either revision.
 
 - The forwarded clocks lag the registers' mean by 47.2 ps (`servo_clk`) and
   38.0 ps (`evt_clk`) at SS in 1.4 (33.7 and 31.3 ps in 1.3, 35.9 and 43.1
@@ -113,6 +174,36 @@ Known weaknesses, none of which fails a target:
   same extraction, since the kit has one set of rules.
 
 ## Targets and results
+
+Release 1.5 beside release 1.4. The 1.5 figures come from runs r28 and r29
+(sign-off, the own scripts, `make VARIANT=spare families
+FAMILIES_STAGE=6_final` and `make eco_paths`), the 1.4 figures from r27.
+
+| Target | Limit | 1.5 revision A | 1.5 revision B | 1.4 |
+|---|---|---|---|---|
+| setup, SS, func (909 ps) and shift | 0 | +38.6 ps, +1.66 ns | +38.6 ps, +1.66 ns | +46.3 ps, +1.68 ns |
+| setup by family, SS: products, sums, targets, errors, update, accumulators, correlator, classifier | 0 | +31.6, +43.2, +45.7, +61.2, +49.3, +55.0, +60.3, +79.1 ps | the same but classifier +78.2 ps | +39.6, +50.7, +51.8, +81.0, +41.7, +40.4, +57.7, +48.9 ps |
+| hold, SS and FF, func and shift | 0 | +31.8 / +10.3 ps | +31.8 / +10.3 ps | +34.5 / +10.7 ps |
+| word-clock insertion, SS and FF | 350 ps | 240.7 / 153.3 ps | the same tree | 242.3 / 157.3 ps |
+| word-clock skew, SS and FF | 80 ps | 26.5 / 14.3 ps | the same tree | 33.3 / 24.9 ps |
+| port registers from the mean arrival | 45 ps | 8.1 ps | the same tree | 6.3 ps |
+| SRAM pins, worst setup and hold (estimate) | 0 | +104.3 / +197.7 ps (SS), +234.7 / +69.2 ps (FF) | not run | +109.2 / +151.1, +243.1 / +52.5 ps |
+| SLVT share | 35% | 22.1% | 22.1% | 17.1% |
+| static drop per rail | 2% | 0.51% VDD, 0.67% VSS | the same | 0.62%, 0.78% |
+| drop at the ADC supply pins | 1% | 0.29% | not run | 0.29% |
+| power, workload at TT | none | 50.56 mW | 50.56 mW | 50.32 mW |
+| utilization at global placement | 68.9 +/- 1% (own first placement) | 68.92% (spares after it) | the same | 69.06% |
+| cells | about 50,000 planned | 36,112 synthesized, 41,595 placed, 774 of them spare | 41,595, 35 spares in use | 36,533, 40,881 |
+| spare groups, largest distance to one | about 40, about 20 um | 43, 21.0 um | 43 | none |
+| cells added, removed, moved, resized | 0 | n/a | 0, 0, 0, 0 | n/a |
+| nets rerouted | at most 60 (from the first ECO run) | n/a | 52 | n/a |
+| masks changed against revision A | V1, M2, V2, M3 | n/a | V1, M2, V2, M3 (M1 shapes kept) | n/a |
+| router and DRC violations, LVS | 0, 0, clean | 0, 0, pass | 0, 0, pass | 0, 0, pass |
+| equivalence | proved | every netlist with its RTL | ECO netlist with the patched RTL's synthesis | pass |
+| mutants (all, control) | 85%, 70% | 90%, 80% by the bench alone | 90%, 80% by the bench alone | 90%, 80% |
+| coverage (lines, branches) | 90% | 98.8%, 96.7% | 98.8%, 96.7% | 98.8%, 96.7% |
+
+Release 1.4 beside release 1.3:
 
 Release 1.4 beside release 1.3, both from run r27 unless a row names
 another run (the 1.3 figures of r27 equal those of r23). The setup by path
@@ -164,16 +255,18 @@ project's own scripts in r27.
 | 1.2 | 220661a | r17, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for all three configurations, every own script passed |
 | 1.3 | f08a7a4 | r23, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for all four configurations, every own script passed |
 | 1.4 | 5c35e26 | r27, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for all five configurations, every own script passed |
+| 1.5 | 7f81cb7 | r30, `signoff run --release` of revisions A and B from a clean checkout; the release run of all seven configurations did not complete | SIGNOFF PASS with `--release` for revisions A and B; not signed off as a release |
 
 The hand-off views of the releases (`make handoff`) are the merged GDS, a
 LEF abstract, Liberty models at SS, TT and FF (each written in a session of
 its own corner), the netlist with and without physical cells, SPEF for each
 corner and a stand-alone SDC for each mode: those of 1.1 in
 `build/eco1/handoff/`, those of 1.2 in `build/compact/handoff/`, those of
-1.3 in `build/low_power/handoff/` and those of 1.4 (SDC at 909 ps) in
-`build/fast/handoff/`. Those of 1.0 are built into `build/handoff/` by `make
+1.3 in `build/low_power/handoff/`, those of 1.4 (SDC at 909 ps) in
+`build/fast/handoff/`, and those of 1.5 in `build/spare/handoff/` (revision
+A) and `build/eco2/handoff/` (revision B), each with its QA test. Those of 1.0 are built into `build/handoff/` by `make
 signoff`. The integration notes (doc/integration.rst) say how to use them,
-what they leave out and what 1.1 to 1.4 change for the SoC.
+what they leave out and what 1.1 to 1.5 change for the SoC.
 
 ## Building and testing
 
@@ -183,28 +276,28 @@ The test command, which CI runs on a clean clone, is
 
 It runs the QA test of the ADC macro's views, the reference model's own
 test, the sign-off command's lock, design and bench checks on the 1.0
-sources and on the 1.1 patched copy, and the unit proofs of the 1.3 sources
-against the 1.1 RTL (`make VARIANT=low_power prove_units`). CI places two
-levels: release 1.0 and the 1.1 GHz grade of release 1.4. For the grade it
-first compares its RTL files byte for byte with the 1.3 copy (`make
-VARIANT=fast same_sources`) and runs the lock, design, bench, coverage and
-mutant checks at 909 ps. For each of the two it runs synthesis, the
-floorplan, power grid and placement stages, the floorplan check (outline,
-utilization, keep-outs, pin sides, macros, straps, bus reach, chains,
-layers), the equivalence check of the placed netlist against its RTL, and
-the sign-off command's early checks on the placed layout. The compact block
-of 1.2 and the low-power block of 1.3 share the floorplan settings that the
-1.4 check holds, and are placed and checked by `make signoff` only, which
-also runs the coverage and mutant checks of 1.0 to 1.3.
+sources, on the 1.1 patched copy and on revision B of 1.5, and the unit
+proofs of the 1.3 sources against the 1.1 RTL (`make VARIANT=low_power
+prove_units`), and compares the 1.4 RTL files byte for byte with the 1.3 copy
+(`make VARIANT=fast same_sources`). CI places two levels: release 1.0 and
+revision A of release 1.5, whose settings read those of 1.2, 1.3 and 1.4. For
+revision A it runs the lock, design, bench, coverage and mutant checks at
+909 ps. For each of the two it runs synthesis, the floorplan, power grid and
+placement stages (with the spare pool for revision A), the floorplan check
+(outline, utilization, keep-outs, pin sides, macros, straps, bus reach,
+chains, layers, and the spare groups with their distance figure), the
+equivalence check of the placed netlist against its RTL, and the sign-off
+command's early checks on the placed layout. The other releases are placed
+and checked by `make signoff` only.
 
-On a clean clone CI took 1,261 s (21 minutes) at commit 5c35e26, beside the
-release run, on this machine's 15 cores, and in 1,125 s (19 minutes) alone
-at commit 94fbe42, which changes documents only. It prints the wall time of each
+On a clean clone CI took 659 s (11 minutes) at commit 254bb45, beside the
+release run r30, on this machine's 15 cores. It prints the wall time of each
 step and keeps them in `build/ci_times.txt`; in that run release 1.0 took
-313 s (synthesis and placement 46, floorplan check 2, equivalence 40, early checks 225),
-the 1.1 GHz grade 782 s (bench with coverage and mutants 418, synthesis and placement 71,
-floorplan check 3, equivalence 52, early checks 238), the benches of 1.0 and
-1.1 60 and 58 s, the unit proofs 29 s and the reference model 13 s.
+128 s (synthesis and placement 19, floorplan check under 1, equivalence 21,
+early checks 88), revision A of 1.5 417 s (bench with coverage and mutants
+242, synthesis and placement 34, floorplan check 2, equivalence 28, early
+checks 111), the benches of 1.0, 1.1 and revision B 25, 26 and 43 s, the unit
+proofs 13 s and the reference model 5 s.
 
 Other targets:
 
@@ -215,9 +308,9 @@ Other targets:
 | `make final` | clock tree, repairs, routing, the ECO stage on the routed layout, fill, final database, netlist, parasitics, GDS, timing per mode and corner |
 | `make views` | the ADC macro's LEF and Liberty, rebuilt for comparison with the committed ones |
 | `make eco1` | the 1.0 database, the ECO's patched sources and their synthesis, the ECO on the 1.0 final database, and its finishing stages into `build/eco1/` |
-| `make signoff` | every stage from a clean checkout, the whole sign-off run of 1.0, the ECO and its whole sign-off run, the compact and low-power derivatives and the 1.1 GHz grade and their whole sign-off runs, then on each of the five layouts the floorplan check, the project's own target scripts and the hand-off views with their QA test, and the views QA (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | every stage from a clean checkout and the whole sign-off run of each of the seven configurations (1.0, the 1.1 ECO, the compact and low-power derivatives, the 1.1 GHz grade, revision A and revision B of 1.5), in five independent chains of which `SIGNOFF_JOBS` (2) run side by side, then on each of the seven layouts the floorplan check, the project's own target scripts and the hand-off views with their QA test, and the views QA (`SIGNOFF_FLAGS=--release` for a release) |
 | `make targets` | the targets that sign-off does not measure: word-clock insertion and skew, macro-interface timing, SLVT share, cell count, drop at the ADC pins, four-state and scan-shift simulations |
-| `make handoff` | the releases' hand-off views in `build/eco1/handoff/` (1.1), `build/compact/handoff/` (1.2), `build/low_power/handoff/` (1.3) and `build/fast/handoff/` (1.4): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, stand-alone SDC per mode (`make check_handoff` reads them back) |
+| `make handoff` | the releases' hand-off views in `build/eco1/handoff/` (1.1), `build/compact/handoff/` (1.2), `build/low_power/handoff/` (1.3), `build/fast/handoff/` (1.4), `build/spare/handoff/` and `build/eco2/handoff/` (1.5, with their QA test): merged GDS, LEF abstract, Liberty at SS, TT and FF, netlists with and without physical cells, SPEF per corner, stand-alone SDC per mode (`make check_handoff` reads them back) |
 | `make ECO=eco1 TARGET` | a target such as `final`, `targets`, `picture` or `bench` on the ECO's build and sign-off configuration |
 | `make VARIANT=compact TARGET` | a target such as `place`, `final`, `check_floorplan`, `targets`, `handoff_views` or `picture` on the compact derivative's build (`build/compact/`) and sign-off configuration |
 | `make maps` | density and routing-usage maps of the placement (`MAPS_STAGE=5_1_grt` for the global route), with a summary for the SRAM channels and the rest, and the cell density of each region of rows, into `build/maps/` |
@@ -229,7 +322,11 @@ Other targets:
 | `make VARIANT=low_power prove_units` | the 1.3 RTL proven equal to the 1.1 RTL unit by unit with the open prover, and three wrong copies rejected |
 | `make VARIANT=compact compare_models` | the port arcs of a derivative's timing models against those of the release it derives from (1.1 for 1.2, 1.2 for 1.3, 1.3 for 1.4), corner by corner |
 | `make ECO=eco1 eco_picture` | the picture of the ECO's cells |
-| `make picture` | the picture of the final layout (`make VARIANT=fast picture` for the README's, of release 1.4) |
+| `make VARIANT=spare TARGET` | the same targets on revision A of 1.5 (`build/spare/`), whose `place` adds the spare pool after global placement |
+| `make VARIANT=spare ECO=eco2 TARGET` | revision B of 1.5 (`build/eco2/`): `final` runs the metal-only ECO on revision A's final database and the finishing stages, without the timing ECO stage |
+| `make VARIANT=spare ECO=eco2 eco_paths` | slack at SS and FF through the pins that the fix reads or drives (also on revision A) |
+| `make VARIANT=spare ECO=eco2 metal_eco_picture` | the README's pictures of revision B with the ECO's cells and nets marked |
+| `make picture` | the picture of the final layout (`make VARIANT=fast picture` for release 1.4's, `doc/layout_fast.png`) |
 | `make bench` | the testbench through the sign-off command |
 | `make model` | the reference model alone at adaptation delays 6, 7 and 8 |
 
@@ -254,10 +351,11 @@ OpenROAD-flow-scripts is read where it is installed (`$FLOW_HOME`).
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | views QA, model test, four-state and scan-shift simulations, and the unit proofs of 1.3 against 1.1 (`tests/equivalence/`) |
 | `constraints/` | SDC for the `func` and `shift` modes, and the 1.1 GHz grade's word period |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing and finishing stages, the functional ECO stage, the maps, and in `flow/variants/` the settings of each derivative |
+| `flow/` | floorplan, power grid, placement, scan, spare pool, clock tree, routing and finishing stages, the functional and the metal-only ECO stages, the maps, and in `flow/variants/` the settings of each derivative |
 | `scripts/` | floorplan check, the target scripts that sign-off does not cover, the region densities, the model comparison and the power split |
-| `signoff/` | sign-off configurations of 1.0, the ECO, the compact and low-power derivatives and the 1.1 GHz grade, their common part, the locked limits and the pending list |
-| `eco/` | each ECO's patches to the released sources and its settings |
+| `signoff/` | sign-off configurations of 1.0, the ECO, the compact and low-power derivatives, the 1.1 GHz grade and both revisions of 1.5, their common part, the locked limits and the pending list |
+| `eco/` | each ECO's patches to the released sources and its settings; `eco/eco2/metal.tcl` is revision B's spare rewiring |
+| `spare/` | the patch of release 1.5 revision A to the 1.4 copy: the metal revision field |
 | `low_power/` | the patches of release 1.3 to the 1.1 sources: the register clock gates and the bench additions |
 | `fast/` | the patches of release 1.4 to the 1.3 copy: the ADC model's word period and the bench additions |
 | `doc/` | specification, interface specification, microarchitecture, design review, integration notes |
