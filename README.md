@@ -291,7 +291,8 @@ command's early checks on the placed layout. The other releases are placed
 and checked by `make signoff` only.
 
 On a clean clone CI took 659 s (11 minutes) at commit 254bb45, beside the
-release run r30, on this machine's 15 cores. It prints the wall time of each
+release run r30, and 581 s alone at commit 62c558e, on this machine's 15
+cores. It prints the wall time of each
 step and keeps them in `build/ci_times.txt`; in that run release 1.0 took
 128 s (synthesis and placement 19, floorplan check under 1, equivalence 21,
 early checks 88), revision A of 1.5 417 s (bench with coverage and mutants
