@@ -35,8 +35,9 @@ ECO ?=
 VARIANT ?=
 RELEASE_ECO := eco1
 RELEASE_VARIANTS := compact low_power fast spare
-# metal-only ECOs of a derivative, signed off after it
+# metal-only ECOs of a derivative, signed off after it, and as VARIANT:ECO pairs for loops
 METAL_ECO_spare := eco2
+METAL_ECO_PAIRS := $(foreach variant,$(RELEASE_VARIANTS),$(addprefix $(variant):,$(METAL_ECO_$(variant))))
 VARIANT_PATCHES_low_power := eco/$(RELEASE_ECO) low_power
 VARIANT_BASE_low_power := compact
 VARIANT_PATCHES_fast := eco/$(RELEASE_ECO) low_power fast
@@ -627,9 +628,9 @@ signoff: views
 	$(MAKE) check_views || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) ECO=eco1 own_checks || status=1; \
-	for variant in $(RELEASE_VARIANTS); do \
-	  $(MAKE) VARIANT=$$variant own_checks || status=1; \
-	  for eco in $(METAL_ECO_$$variant); do $(MAKE) VARIANT=$$variant ECO=$$eco own_checks || status=1; done; \
+	for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant own_checks || status=1; done; \
+	for pair in $(METAL_ECO_PAIRS); do \
+	  $(MAKE) VARIANT=$${pair%%:*} ECO=$${pair#*:} own_checks || status=1; \
 	done; \
 	exit $$status
 
@@ -665,17 +666,17 @@ handoff_views: $(HANDOFF_VIEWS)
 ifeq ($(ECO)$(VARIANT),)
 handoff: eco1
 	$(MAKE) ECO=$(RELEASE_ECO) handoff_views
-	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant handoff_views || exit 1; \
-	  for eco in $(METAL_ECO_$$variant); do \
-	    $(MAKE) VARIANT=$$variant check_handoff_views && $(MAKE) VARIANT=$$variant ECO=$$eco check_handoff_views \
-	      || exit 1; \
-	  done; \
+	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant handoff_views || exit 1; done
+	@for pair in $(METAL_ECO_PAIRS); do \
+	  $(MAKE) VARIANT=$${pair%%:*} check_handoff_views && \
+	  $(MAKE) VARIANT=$${pair%%:*} ECO=$${pair#*:} check_handoff_views || exit 1; \
 	done
 
 check_handoff: eco1
 	$(MAKE) ECO=$(RELEASE_ECO) check_handoff_views
-	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; \
-	  for eco in $(METAL_ECO_$$variant); do $(MAKE) VARIANT=$$variant ECO=$$eco check_handoff_views || exit 1; done; \
+	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; done
+	@for pair in $(METAL_ECO_PAIRS); do \
+	  $(MAKE) VARIANT=$${pair%%:*} ECO=$${pair#*:} check_handoff_views || exit 1; \
 	done
 endif
 
