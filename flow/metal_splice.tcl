@@ -258,6 +258,23 @@ if {[llength $unrouted] > 0} {
   error "metal ECO: [llength $unrouted] nets left unrouted"
 }
 
+# Sign-off holds M1 too, and counts each new or removed VIA12 as an M1 change, though its
+# enclosure lies inside the cell's pin. This stands in for the M1 mask: every such
+# enclosure inside its pin, and no wire or via changed on a layer outside the ECO's.
+if {[llength $outside] > 0} {
+  error "metal ECO: [llength $outside] vias onto pins draw an enclosure outside the pin:\
+ [lrange $outside 0 4]"
+}
+set foreign {}
+foreach layer [lsort [dict keys $layers_changed]] {
+  if {[lsearch -exact $metal_eco_masks $layer] < 0} {
+    lappend foreign $layer
+  }
+}
+if {[llength $foreign] > 0} {
+  error "metal ECO: shapes changed outside the ECO's layers ($metal_eco_masks): $foreign"
+}
+
 write_db $pnr_dir/5_3_eco.odb
 
 # Rule check of the whole spliced layout, where the routing session saw only stand-ins.

@@ -29,14 +29,14 @@ def = "build/eco2/pnr/6_final.def"
 gds = "build/eco2/pnr/6_final.gds"
 
 # Only wires and vias on V1, M2, V2 and M3 may change: every cell keeps its master, place
-# and orientation, fill included, and the clock tree stays as it is. M1 is not in the held
-# list: every pin that the ECO joins or leaves is a VIA12, whose lower enclosure is drawn on
-# M1. The ECO stage checks that each of those enclosures lies inside its pin's M1 shape (212
-# vias in the first ECO run, none outside), so the M1 mask keeps its shapes.
+# and orientation, fill included, and the clock tree stays as it is. M1 is held too, and the
+# check counts every VIA12 that the ECO adds or removes as an M1 change, since its lower
+# enclosure is drawn on M1, though it lies inside the cell's M1 pin; that item stands in
+# signoff/pending, and the ECO stage fails on any such enclosure outside its pin.
 [frozen]
 start = "build/spare/pnr/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["M1", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.5 revision B is a metal-only ECO on the routed database of revision A"
 
 [[goal]]
