@@ -623,14 +623,18 @@ sign-off run r09.
      - sign-off's design and bench checks of ``turda_dsc_eco2``; each new case
        fails on the revision A sources
    * - X1
-     - M1 can't be held: every pin that the ECO joins or leaves is a VIA12,
-       whose lower enclosure is drawn on M1, and sign-off counts those vias as
-       M1 changes (40 nets in the first ECO sign-off).
+     - M1 can't pass as held: every pin that the ECO joins or leaves is a
+       VIA12, whose lower enclosure is drawn on M1, and sign-off counts those
+       vias as M1 changes (40 nets in the first ECO sign-off, 50 changes on
+       the layout of r29 with M1 held, run r31).
      - minor
-     - M1 leaves the held list with that reason. The ECO stage checks that the
-       enclosure of each new or removed VIA12 lies inside its pin's M1 shape
-       (212 vias, none outside), so the M1 mask keeps its shapes.
-     - the ECO stage's report (r29)
+     - M1 stays in the held list, as the plan asks, and the item stands open
+       in ``signoff/pending`` as a fault of the check. The ECO stage stops on
+       a new or removed VIA12 whose enclosure lies outside its pin's M1 shape
+       (212 vias in r29, none outside) and on a changed shape on any layer
+       but V1, M2, V2 and M3; both checks were seen to fail on a tampered
+       wiring file (r31).
+     - the ECO stage's report (r29, r31); sign-off's frozen check (r31)
    * - X2
      - A pin that revision A leaves unwired can be shut in by the routing over
        it: the router found no way into the tie-high of the AHB unit's group.

@@ -1477,16 +1477,20 @@ run on revision B. It runs in three sessions on revision A's final database:
    piece of that net's M2 or M3 wire, and routes the changed nets and the
    branches on M2 and M3.
 3. ``flow/metal_splice.tcl`` adds the new wiring to the patched database, a
-   branch's to its net, checks that every VIA12 that changed has its M1
-   enclosure inside its pin, reports the layers that changed by net, and
-   runs the router's rule check on the whole layout. It stops on any rule
-   but the splice's own dead wire ends and overlaps of a net with itself.
+   branch's to its net, and reports the layers that changed by net. It stops
+   when a VIA12 that changed has its M1 enclosure outside its pin, when a
+   shape changed on a layer other than V1, M2, V2 and M3, and, after the
+   router's rule check on the whole layout, on any rule but the splice's own
+   dead wire ends and overlaps of a net with itself.
 
 No cell is added, removed, moved or resized. Sign-off's frozen check holds
-the base layers, ports, pins, pin order, outline and clock tree, and V3 and M4
-to M9. M1 is not held: a pin that gains or loses a connection does so through a
-VIA12, whose lower enclosure is drawn on M1, and the stage shows that every
-such enclosure lies inside its pin's M1 shape.
+the base layers, ports, pins, pin order, outline and clock tree, and M1, V3
+and M4 to M9. A pin that gains or loses a connection does so through a VIA12,
+whose lower enclosure is drawn on M1; the check counts each such via as an M1
+change, though its enclosure lies inside the pin's own M1 shape and the M1
+mask keeps its shapes. That item stands open in ``signoff/pending`` as a
+fault of the sign-off check, and the ECO stage's enclosure and layer checks
+stand in for it.
 
 The fix of revision B
 ~~~~~~~~~~~~~~~~~~~~~

@@ -314,7 +314,7 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - worst +10.3 (sign-off)
      - 0
      - 0
-     - 41,595 cells, 35 spares in use
+     - 41,595 cells, 35 reconnected, 24 of them spares
    * - r30, release runs of 1.5 (not completed) and ``--release`` sign-off of revisions A and B
      - 254bb45, 7f81cb7
      - 1.0 and 1.1 signed off (first attempt); A and B SIGNOFF PASS with ``--release`` (third); the seven-configuration run did not complete
@@ -323,4 +323,13 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - worst +10.3 (sign-off)
      - 0
      - 0
-     - 41,595 cells (774 spare, 35 in use in B)
+     - 41,595 cells (774 spare; in B 35 reconnected, 24 of them spares)
+   * - r31, release 1.5: ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout; M1 held in revision B
+     - 31ac653
+     - SIGNOFF PASS with ``--release`` for 1.0 to 1.4 and revision A; revision B FAIL with ``--release`` on its one open item (frozen M1, a fault of the check); every own script passed on the seven layouts
+     - +38.6
+     - 0
+     - worst +10.3 (sign-off)
+     - 0
+     - 0
+     - 41,595 cells (774 spare, 35 reconnected in B, 24 of them spares)

@@ -30,31 +30,42 @@ VARIANT=spare ECO=eco2`, `build/eco2/`, `signoff/turda_dsc_eco2.toml`) is a
 metal-only ECO on revision A's routed database: rule 1 of the classifier now
 leaves the offset run count as it is, so a reader-offset fault that media
 defects interrupt is still reported, and ID reads 0x0D5C_0101. The ECO
-rewires 35 spare cells by query and routes 52 nets again on M2 and M3, with
+reconnects 35 cells, 24 of them spares, found by query, and routes 52 nets again on M2 and M3, with
 every other net held; no cell is added, removed, moved or resized, and the
-masks that change are V1, M2, V2 and M3 (M1 keeps its shapes: every changed
-VIA12 has its M1 enclosure inside its pin, but sign-off counts those vias as
-M1 changes, so M1 is not in the held list; design review X1). The fix keeps
+masks that change are V1, M2, V2 and M3. M1 keeps its shapes, as the ECO
+stage checks (every changed VIA12 has its M1 enclosure inside its pin), but
+sign-off's frozen check counts each such via as an M1 change; that item is
+open in `signoff/pending` as a fault of the check (design review X1). The fix keeps
 the rule-1 term as it was (+78.2 ps at SS, revision A +79.1 ps): four spare
 flops keep the count, and the count's own path takes them. The
 specification (section Spare cells and a metal-only ECO), the interface
 specification (Classifier, Revisions) and the integration notes (Release
 1.5) describe both revisions.
 
-Both revisions were signed off on the working tree's layouts in runs r28 and
-r29 (**SIGNOFF PASS**, 29 and 30 checks, every own script passed on
-revision A). **Release 1.5 is not signed off as a release**: its release run
-(`make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean
-checkout, seven configurations) did not reach its end in this session (run
-r30: the first attempt signed off 1.0 and 1.1 and skipped the derivatives
-through a make fault, since fixed; the second was stopped with every run of
-the session). From a clean checkout of commit 7f81cb7, the two revisions
-alone gave **SIGNOFF PASS with `--release`** (`turda_dsc_spare` 30 checks,
-`turda_dsc_eco2` 31, the record and the goals included), and every own script
-passed on both after the floorplan check learned to tell spares in use from
-free ones (run r30). Open for 1.5: the whole release run and `make handoff`
-of all seven configurations, and the hand-off QA of revision B in a release
-run; `signoff/pending` is empty.
+The release run of 1.5 is run r31: a clean checkout of commit 31ac653
+through `make signoff SIGNOFF_FLAGS=--release` (85 minutes, two sign-off
+chains side by side) and `make handoff`. It gave **SIGNOFF PASS** with
+`--release` for revision A (`turda_dsc_spare`, 30 checks, the record and the
+goals included) and again for releases 1.0 to 1.4 (five configurations),
+and every script of the project's own passed on all seven layouts; `make
+handoff` built and checked the views of both revisions. Revision B
+(`turda_dsc_eco2`) passed 30 checks and failed one item, the open M1 item of
+its frozen check, which `--release` does not allow (**SIGNOFF FAIL** with
+`--release`). Its frozen check
+otherwise held the base layers, ports, pins, pin order, outline, clock tree
+and V3 to M9 with no change, and its goals of 0 cells added, removed, moved
+and resized and at most 60 nets rerouted (52) passed. **Release 1.5 is
+therefore not signed off**: revision A is, and revision B passes every
+check but that item. `signoff/pending` holds that one row:
+
+| Item | Reason (shortened) | What stands in |
+|---|---|---|
+| `turda_dsc_eco2:frozen:layer/M1` | tool: the frozen check counts each VIA12 that the ECO adds or removes on a cell pin as an M1 change (50), though each enclosure lies inside the pin's own M1 shape; any ECO that joins a new pin on M1 needs such a via | the ECO stage (`flow/metal_splice.tcl`) stops on a via enclosure outside its pin and on any changed shape outside V1, M2, V2 and M3; both stops were seen on tampered input (r31) |
+
+Earlier runs: the revisions were first signed off in r28 and r29 with M1
+left out of the held list, and with `--release` from a clean checkout of
+7f81cb7 in r30, whose release runs of all seven configurations did not
+complete.
 
 ### Release 1.4
 
@@ -86,14 +97,15 @@ for the 1.1 GHz grade (`signoff/turda_dsc_fast.toml`, 30 checks passed, the
 record and the goals included), for release 1.0 (30), the 1.1 ECO (31), the
 compact block of 1.2 (30) and the low-power block of 1.3 (30), and every
 script of the project's own passed on each of the five layouts.
-`signoff/pending` is empty. The 1.4 layout of r27 gives every figure of r24
+`signoff/pending` was empty then. The 1.4 layout of r27 gives every figure of r24
 and r25 again (sign-off's record check, the own scripts, the power split,
 the timing models, and the layout picture, which came out as the same
 file), and 1.0 to 1.3 give those of r23; the files of those runs were not on
 the machine of r27, so no layout was compared byte for byte there. Every 1.4
 figure below comes from r27 unless it names another run. Later commits
 add release 1.5 and leave the 1.4 sources, settings and configuration as
-they were; the release run of 1.5 signs off 1.4 again.
+they were; the release run of 1.5 (r31) signed off 1.0 to 1.4 again with
+`--release`, and its record check found their figures of r27.
 
 Releases 1.0 to 1.3 stay as they were, buildable by `make final`, `make
 eco1`, `make VARIANT=compact final` and `make VARIANT=low_power final` and
@@ -118,14 +130,16 @@ Known weaknesses, none of which fails a target:
 - Release 1.5: the pieces of held wire that led only to pins the ECO moved
   stay as they were (on M4 for ID bit 0's net), since held layers may not
   change; they are dead ends of their own net.
-- Release 1.5: M1 is not in the frozen check's held list (above); the
-  project's check that the M1 mask keeps its shapes compares via enclosures
-  with pin shapes and does not merge polygons.
+- Release 1.5: sign-off's frozen check can't hold M1 for a metal-only ECO
+  that joins pins on M1 (above); the project's check that stands in for it
+  compares via enclosures with the pin rectangles of the net's cells and
+  does not merge polygons.
 - Release 1.5: the revision ties change the whole synthesis (36,112 cells
   against 1.4's 36,550), so revision A is a new netlist; its SLVT share is
   22.1% (1.4: 17.1%), and the target family read -41.0 ps at placement before
   repair closed it (+45.7 ps final).
-- Release 1.5: the power split by unit was not run on either revision.
+- Release 1.5: the project's power split (50.74 mW for revision A, 50.75
+  mW for B, r31) reads 0.4% above sign-off's 50.56 mW, as for 1.4.
 
 - The forwarded clocks lag the registers' mean by 47.2 ps (`servo_clk`) and
   38.0 ps (`evt_clk`) at SS in 1.4 (33.7 and 31.3 ps in 1.3, 35.9 and 43.1
@@ -175,9 +189,11 @@ Known weaknesses, none of which fails a target:
 
 ## Targets and results
 
-Release 1.5 beside release 1.4. The 1.5 figures come from runs r28 and r29
-(sign-off, the own scripts, `make VARIANT=spare families
-FAMILIES_STAGE=6_final` and `make eco_paths`), the 1.4 figures from r27.
+Release 1.5 beside release 1.4, all from the release run r31 (sign-off and
+the own scripts on each layout, and the power split on the same layouts)
+but the setup by family, which comes from `make VARIANT=spare families
+FAMILIES_STAGE=6_final` in r28 and `make eco_paths` in r29 (for 1.4 from r27);
+r31 gave every recorded figure of r27, r28 and r29 again.
 
 | Target | Limit | 1.5 revision A | 1.5 revision B | 1.4 |
 |---|---|---|---|---|
@@ -186,18 +202,19 @@ FAMILIES_STAGE=6_final` and `make eco_paths`), the 1.4 figures from r27.
 | hold, SS and FF, func and shift | 0 | +31.8 / +10.3 ps | +31.8 / +10.3 ps | +34.5 / +10.7 ps |
 | word-clock insertion, SS and FF | 350 ps | 240.7 / 153.3 ps | the same tree | 242.3 / 157.3 ps |
 | word-clock skew, SS and FF | 80 ps | 26.5 / 14.3 ps | the same tree | 33.3 / 24.9 ps |
-| port registers from the mean arrival | 45 ps | 8.1 ps | the same tree | 6.3 ps |
-| SRAM pins, worst setup and hold (estimate) | 0 | +104.3 / +197.7 ps (SS), +234.7 / +69.2 ps (FF) | not run | +109.2 / +151.1, +243.1 / +52.5 ps |
+| port registers from the mean arrival | 45 ps | 7.2 ps | 7.2 ps | 6.3 ps |
+| SRAM pins, worst setup and hold (estimate) | 0 | +104.3 / +197.7 ps (SS), +234.7 / +69.2 ps (FF) | the same | +109.2 / +151.1, +243.1 / +52.5 ps |
 | SLVT share | 35% | 22.1% | 22.1% | 17.1% |
 | static drop per rail | 2% | 0.51% VDD, 0.67% VSS | the same | 0.62%, 0.78% |
-| drop at the ADC supply pins | 1% | 0.29% | not run | 0.29% |
+| drop at the ADC supply pins | 1% | 0.29% | 0.29% | 0.29% |
 | power, workload at TT | none | 50.56 mW | 50.56 mW | 50.32 mW |
+| power split (project's): clock network, registers, combinational, memories and macro, leakage | none | 50.74 mW: 2.67, 7.29, 7.30, 33.40, 0.09 | 50.75 mW, the same split | 50.49 mW: 2.70, 7.09, 7.23, 33.40, 0.08 |
 | utilization at global placement | 68.9 +/- 1% (own first placement) | 68.92% (spares after it) | the same | 69.06% |
-| cells | about 50,000 planned | 36,112 synthesized, 41,595 placed, 774 of them spare | 41,595, 35 spares in use | 36,533, 40,881 |
+| cells (macros not counted) | about 50,000 planned | 36,095 synthesized, 41,595 placed, 774 of them spare | 36,456 in the patched RTL's synthesis; 41,595 placed, 35 of them reconnected, 24 spares in use | 36,533, 40,881 |
 | spare groups, largest distance to one | about 40, about 20 um | 43, 21.0 um | 43 | none |
 | cells added, removed, moved, resized | 0 | n/a | 0, 0, 0, 0 | n/a |
 | nets rerouted | at most 60 (from the first ECO run) | n/a | 52 | n/a |
-| masks changed against revision A | V1, M2, V2, M3 | n/a | V1, M2, V2, M3 (M1 shapes kept) | n/a |
+| masks changed against revision A | V1, M2, V2, M3 | n/a | V1, M2, V2, M3 by the ECO stage's check; sign-off's M1 item open (50 VIA12 counted) | n/a |
 | router and DRC violations, LVS | 0, 0, clean | 0, 0, pass | 0, 0, pass | 0, 0, pass |
 | equivalence | proved | every netlist with its RTL | ECO netlist with the patched RTL's synthesis | pass |
 | mutants (all, control) | 85%, 70% | 90%, 80% by the bench alone | 90%, 80% by the bench alone | 90%, 80% |
@@ -255,7 +272,7 @@ project's own scripts in r27.
 | 1.2 | 220661a | r17, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for all three configurations, every own script passed |
 | 1.3 | f08a7a4 | r23, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for all four configurations, every own script passed |
 | 1.4 | 5c35e26 | r27, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for all five configurations, every own script passed |
-| 1.5 | 7f81cb7 | r30, `signoff run --release` of revisions A and B from a clean checkout; the release run of all seven configurations did not complete | SIGNOFF PASS with `--release` for revisions A and B; not signed off as a release |
+| 1.5 | 31ac653 | r31, `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout | SIGNOFF PASS with `--release` for revision A and for 1.0 to 1.4 again; revision B fails `--release` on its one open item (M1 held, a fault of the check); every own script passed; not signed off |
 
 The hand-off views of the releases (`make handoff`) are the merged GDS, a
 LEF abstract, Liberty models at SS, TT and FF (each written in a session of
