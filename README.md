@@ -307,15 +307,14 @@ equivalence check of the placed netlist against its RTL, and the sign-off
 command's early checks on the placed layout. The other releases are placed
 and checked by `make signoff` only.
 
-On a clean clone CI took 659 s (11 minutes) at commit 254bb45, beside the
-release run r30, and 581 s alone at commit 62c558e, on this machine's 15
-cores. It prints the wall time of each
-step and keeps them in `build/ci_times.txt`; in that run release 1.0 took
-128 s (synthesis and placement 19, floorplan check under 1, equivalence 21,
-early checks 88), revision A of 1.5 417 s (bench with coverage and mutants
-242, synthesis and placement 34, floorplan check 2, equivalence 28, early
-checks 111), the benches of 1.0, 1.1 and revision B 25, 26 and 43 s, the unit
-proofs 13 s and the reference model 5 s.
+On a clean clone CI took 532 s (9 minutes) at commit 5d4e3f1, alone on this
+machine's 15 cores (659 s at 254bb45 beside the release run r30). It prints
+the wall time of each step and keeps them in `build/ci_times.txt`; in the run
+at 5d4e3f1 release 1.0 took 129 s (synthesis and placement 20, floorplan check
+1, equivalence 21, early checks 87), revision A of 1.5 286 s (bench with
+coverage and mutants 152, synthesis and placement 22, floorplan check 1,
+equivalence 24, early checks 86), the benches of 1.0, 1.1 and revision B 33,
+31 and 35 s, the unit proofs 10 s and the reference model 5 s.
 
 Other targets:
 
