@@ -596,7 +596,20 @@ own_checks:
 	$(MAKE) check_final_floorplan || status=1; \
 	$(MAKE) targets || status=1; \
 	$(MAKE) check_handoff_views || status=1; \
+	$(if $(METAL_ECO),$(MAKE) mask_compare || status=1;) \
 	exit $$status
+
+# the masks that a metal-only ECO changes: each layer of its final GDS merged and XORed with
+# that of the layout it starts from; any difference outside these masks fails
+MASK_COMPARE_ALLOW := V1 M2 V2 M3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+.PHONY: mask_compare
+
+mask_compare: $(FINAL_DB)
+	@test -n "$(METAL_ECO)" || { echo "mask_compare needs VARIANT=NAME ECO=NAME"; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/mask_compare.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --allow "$(MASK_COMPARE_ALLOW)" --report $(PNR_DIR)/mask_compare.txt \
+	  build/$(VARIANT)/pnr/6_final.gds $(PNR_DIR)/6_final.gds
 
 # A release runs it as make signoff SIGNOFF_FLAGS=--release. Release 1.0 with its ECO, each
 # derivative, and revision A with the metal-only ECO on it are independent chains, which
