@@ -171,7 +171,8 @@ sign-off run r09.
      - minor
      - Each SRAM clock is gated by its chip enable, which brings the analysis
        to about 1.6 mW a memory.
-     - sign-off power and drop; the README gives the figure per memory
+     - sign-off power and drop; the integration notes give the figure per
+       memory
    * - R15
      - The 53% utilization was defined with the tree and repair buffers,
        which do not exist when the outline is frozen.
@@ -629,12 +630,17 @@ sign-off run r09.
        the layout of r29 with M1 held, run r31).
      - minor
      - M1 stays in the held list, as the plan asks, and the item stands open
-       in ``signoff/pending`` as a fault of the check. The ECO stage stops on
-       a new or removed VIA12 whose enclosure lies outside its pin's M1 shape
-       (212 vias in r29, none outside) and on a changed shape on any layer
-       but V1, M2, V2 and M3; both checks were seen to fail on a tampered
-       wiring file (r31).
-     - the ECO stage's report (r29, r31); sign-off's frozen check (r31)
+       in ``signoff/pending`` as a fault of the check. Two checks stand in.
+       The mask comparison XORs each merged layer of revision A's and
+       revision B's final GDS and fails on any difference outside V1, M2, V2
+       and M3; it found M1, every base layer and V3 to M9 unchanged (r32),
+       and failed on a copy of B's GDS with one M1 shape added. The ECO stage
+       stops on a new or removed VIA12 whose enclosure lies outside its pin's
+       M1 shape (212 vias in r29, none outside) and on a changed shape on any
+       layer but V1, M2, V2 and M3; both checks were seen to fail on a
+       tampered wiring file (r31).
+     - the mask comparison (r32); the ECO stage's report (r29, r31);
+       sign-off's frozen check (r31, and again with 1.6d in r32)
    * - X2
      - A pin that revision A leaves unwired can be shut in by the routing over
        it: the router found no way into the tie-high of the AHB unit's group.

@@ -831,9 +831,11 @@ What changes for the SoC against 1.4:
   Revision B's GDS differs from A's on V1, M2, V2 and M3 alone, so a
   metal-only tape-out of B reuses A's base masks and its M1 and V3 to M9
   masks. Sign-off's frozen check holds the base layers and V3 to M9 with no
-  change; it counts each new VIA12's enclosure on M1 as an M1 change, and
-  the ECO stage shows each such enclosure inside its pin's M1 shape, so the
-  M1 mask keeps its shapes; that item stays open.
+  change. It counts each new VIA12's enclosure on M1 as an M1 change, and
+  that item stays open. The mask comparison of the two final GDS files
+  (``make VARIANT=spare ECO=eco2 mask_compare``, run r32) finds M1, every
+  base layer and V3 to M9 unchanged, and the ECO stage shows each such
+  enclosure inside its pin's M1 shape.
 * Power: 50.56 mW in the workload at TT (1.4: 50.32 mW), both revisions. The
   word-clock tree takes 240.7 ps at SS and 153.3 ps at FF to its latest sink,
   with 26.5 and 14.3 ps of skew.

@@ -1489,8 +1489,11 @@ and M4 to M9. A pin that gains or loses a connection does so through a VIA12,
 whose lower enclosure is drawn on M1; the check counts each such via as an M1
 change, though its enclosure lies inside the pin's own M1 shape and the M1
 mask keeps its shapes. That item stands open in ``signoff/pending`` as a
-fault of the sign-off check, and the ECO stage's enclosure and layer checks
-stand in for it.
+fault of the sign-off check. Two checks stand in for it: the mask comparison,
+which merges each layer of revision A's and revision B's final GDS, XORs
+them and fails on any difference outside V1, M2, V2 and M3
+(``scripts/mask_compare.py``), and the ECO stage's enclosure and layer
+checks.
 
 The fix of revision B
 ~~~~~~~~~~~~~~~~~~~~~

@@ -333,3 +333,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0
      - 41,595 cells (774 spare, 35 reconnected in B, 24 of them spares)
+   * - r32, mask comparison of revision B against revision A, from a clean checkout
+     - 2024353
+     - final layouts of A and B rebuilt (DEF, netlists and SPEF byte for byte those of r31); the GDS differ on V1, M2, V2 and M3 only; no sign-off rerun
+     - +38.6 (r31)
+     - 0
+     - worst +10.3 (r31)
+     - 0
+     - 0 (r31)
+     - 41,595 cells; M2 3.15 um2 and M3 2.64 um2 differ
