@@ -542,7 +542,7 @@ views:
 model:
 	tests/run_adapt_model.sh
 
-# the small picture of the final layout that the README shows
+# the small picture of a final layout, as the README and the release notes show it
 PICTURE := doc/layout$(if $(VARIANT),_$(VARIANT)).png
 
 picture: $(FINAL_DB)
