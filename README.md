@@ -14,9 +14,10 @@ the ADC macro at its lower-left corner.
 
 ## Targets and results
 
-Release 1.1 is the block at the specification's targets: 1,000 ps word
-clock, the outline frozen at RTL freeze, 53% utilization. Release 1.0 gives
-the same figures but where the column names it. Every figure comes from run
+Releases 1.0 and 1.1 are the block at the specification's targets: 1,000
+ps word clock, the outline frozen at RTL freeze, 53% utilization. The table
+gives 1.1, whose classifier rule is current, with 1.0 in parentheses where
+it differs. Every figure comes from run
 r31, the release run of 1.5 from a clean checkout of commit 31ac653, which
 rebuilt every release and whose record check found the figures recorded at
 each release's sign-off again. The last column is the latest release (1.5
@@ -95,7 +96,7 @@ and with coverage and mutants on revision A, the unit proofs of 1.3 against
 1.1, the byte comparison of the 1.4 RTL with 1.3's, and synthesis,
 floorplan, power grid and placement of 1.0 and revision A, each with the
 floorplan check, the equivalence proof and sign-off's early checks. It took
-532 s at 5d4e3f1.
+497 s at c1e890d.
 
 | Command | Does |
 |---|---|
