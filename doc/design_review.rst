@@ -639,7 +639,7 @@ sign-off run r09.
        M1 shape (212 vias in r29, none outside) and on a changed shape on any
        layer but V1, M2, V2 and M3; both checks were seen to fail on a
        tampered wiring file (r31).
-     - the mask comparison (r32); the ECO stage's report (r29, r31);
+     - the mask comparison (r32, r33); the ECO stage's report (r29, r31);
        sign-off's frozen check (r31, and again with 1.6d in r32)
    * - X2
      - A pin that revision A leaves unwired can be shut in by the routing over

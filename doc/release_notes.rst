@@ -16,12 +16,14 @@ signs off the earlier releases again.
    "1.5 A", "1.4 with a spare-cell pool and a metal revision field", "1.4", "``make VARIANT=spare final``", "``turda_dsc_spare``", "r31, commit 31ac653"
    "1.5 B", "a metal-only ECO on revision A", "1.5 A", "``make VARIANT=spare ECO=eco2 final``", "``turda_dsc_eco2``", "r31, commit 31ac653"
 
-Every figure in these notes comes from run r31 unless it names another run.
-Run r31 is a clean checkout of commit 31ac653 through ``make signoff
+Every figure in these notes comes from run r33 unless it names another run.
+Run r33 is a clean checkout of commit cb7bf32 through ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make handoff``. It rebuilt all seven
-layouts, and sign-off's record check found the figures recorded at each
-release's own sign-off again. The target scripts of the project gave the
-figures of each earlier release run as well. Each section compares a
+layouts byte for byte as the release run of 1.5 (r31) did, sign-off's
+record check found the figures recorded at each release's own sign-off
+again, and every sign-off figure and every line of the project's target
+scripts equals that of r31. The target scripts gave the figures of each
+earlier release run as well. Each section compares a
 release with the one it derives from. Figures that rest on the memory's
 typical-only view are estimates, and so are the power figures, which carry
 each memory at 1.5 mW for analysis.
@@ -48,8 +50,8 @@ builds its hand-off views into ``build/handoff/``. The configuration is
 ``signoff/turda_dsc.toml``. The first whole run to pass was r09. The release
 run r10, a clean checkout of commit 80ca30a through ``make signoff`` and
 ``make handoff`` (42 minutes), gave **SIGNOFF PASS**, and every script of
-the project's own passed. Release runs r17, r23, r27 and r31 signed it off
-again with ``--release``. The layout of r10 is byte for byte that of r09,
+the project's own passed. Release runs r17, r23, r27, r31 and r33 signed it
+off again with ``--release``. The layout of r10 is byte for byte that of r09,
 and r13, r17, r23 and r26 rebuilt it byte for byte again.
 
 Targets
@@ -99,8 +101,8 @@ None of these fails a target.
   paths keep the margins above.
 * Placement leaves the upper-left corner and part of the bottom band empty
   at a target density of 0.55.
-* In r31's draw, 3 of 30 mutants and 3 of 20 control mutants survive the
-  bench (``u_shadow.lms_active``, a clock gate's ``test_en``,
+* In the draws of r31 and r33, 3 of 30 mutants and 3 of 20 control mutants
+  survive the bench (``u_shadow.lms_active``, a clock gate's ``test_en``,
   ``u_clkrst.run_gate_en``, ``u_access.notice_armed``, ``u_class.wedge_open``,
   ``u_access.req_armed``). The specification, section Mutants, explains why
   none changes a port in normal use.
@@ -144,9 +146,9 @@ Building and sign-off
 ``signoff/turda_dsc_eco1.toml`` (the 1.0 limits, a [frozen] table and the
 ECO's goals). The ECO's first whole sign-off was r12. The release run r13, a
 clean checkout of commit e1fb724 through ``make signoff`` and ``make
-handoff`` (64 minutes), gave **SIGNOFF PASS** for 1.0 and 1.1; r17, r23, r27
-and r31 signed it off again with ``--release``. Its hand-off views are in
-``build/eco1/handoff/``.
+handoff`` (64 minutes), gave **SIGNOFF PASS** for 1.0 and 1.1; r17, r23, r27,
+r31 and r33 signed it off again with ``--release``. Its hand-off views are
+in ``build/eco1/handoff/``.
 
 Targets against 1.0
 ~~~~~~~~~~~~~~~~~~~
@@ -210,7 +212,7 @@ blockages of ``flow/variants/compact.tcl``. The configuration is
 whole sign-off is r16, and the release run r17, a clean checkout of commit
 220661a through ``make signoff SIGNOFF_FLAGS=--release`` and ``make
 handoff`` (98 minutes), gave **SIGNOFF PASS** with ``--release`` for 1.0,
-1.1 and 1.2. Runs r23, r27 and r31 signed it off again. Its hand-off views
+1.1 and 1.2. Runs r23, r27, r31 and r33 signed it off again. Its hand-off views
 are in ``build/compact/handoff/``.
 
 Targets against 1.1
@@ -297,7 +299,7 @@ power goal of at most 49.5 mW. The layout comes from r19, its first whole
 sign-off is r20 and its recorded sign-off r22. The release run r23, a clean
 checkout of commit f08a7a4 through ``make signoff SIGNOFF_FLAGS=--release``
 and ``make handoff`` (136 minutes), gave **SIGNOFF PASS** with ``--release``
-for 1.0 to 1.3. Runs r27 and r31 signed it off again. Its hand-off views are
+for 1.0 to 1.3. Runs r27, r31 and r33 signed it off again. Its hand-off views are
 in ``build/low_power/handoff/``.
 
 Targets against 1.2
@@ -339,8 +341,8 @@ Known weaknesses
   in 1.2). No mode misses at any corner after routing, so 1.3 needs no
   buffers from the timing ECO stage, and its AHB inputs ask 12.9 ps of hold
   at SS of the SoC again (integration notes, section Release 1.3).
-* In r31's draw, 3 of 30 mutants and 4 of 20 control mutants survive the
-  bench alone, the same seven as in r27; the specification, section
+* In the draws of r31 and r33, 3 of 30 mutants and 4 of 20 control mutants
+  survive the bench alone, the same seven as in r27; the specification, section
   Mutants, gives the reason for each.
 * The SRAM bus reach is 96.5 um, and the forwarded clocks lag the mean by
   33.7 and 31.3 ps at SS, where 18 ps was derived.
@@ -388,8 +390,8 @@ shared files 1.4 changed (the word-period variable, the mode and ADC model
 entries moved into each configuration) rebuild 1.0 to 1.3 byte for byte as
 in r23. The release run r27, a clean checkout of commit 5c35e26 through
 ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` (160 minutes),
-gave **SIGNOFF PASS** with ``--release`` for 1.0 to 1.4; r31 signed it off
-again. Its hand-off views are in ``build/fast/handoff/``, with the SDC at
+gave **SIGNOFF PASS** with ``--release`` for 1.0 to 1.4; r31 and r33
+signed it off again. Its hand-off views are in ``build/fast/handoff/``, with the SDC at
 909 ps.
 
 Targets against 1.3
@@ -450,8 +452,8 @@ Known weaknesses
   inside the block, so it would give its power for a 1.0 GHz simulation as
   well. The bench addition on the ``servo_clk`` period stands in (design
   review, finding G1).
-* In the release draws of r27 and r31 the bench leaves three of 30 mutants
-  and four of 20 control mutants alive (``u_shadow.lms_active``,
+* In the release draws of r27, r31 and r33 the bench leaves three of 30
+  mutants and four of 20 control mutants alive (``u_shadow.lms_active``,
   ``u_clkrst.run_gate_en``, ``u_class.wedge_open``, ``u_access.req_armed``
   twice, ``u_access.notice_armed``, the holding register's quarter-3
   select). With the gate bench, which sign-off does not count at a release,
@@ -518,8 +520,11 @@ does not allow. Its frozen check held the base layers, ports, pins, pin
 order, outline, clock tree and V3 to M9 with no change, and its goals passed
 (0 cells added, removed, moved and resized, 52 nets rerouted). Release 1.5
 is therefore not signed off as a whole: revision A is, and revision B passes
-every check but that item. The hand-off views are in
-``build/spare/handoff/`` and ``build/eco2/handoff/``.
+every check but that item. Run r33, a clean checkout of commit cb7bf32
+through the same two targets (89 minutes), rebuilt both revisions byte for
+byte and gave the same verdicts, with the mask comparison among revision B's
+own scripts. The hand-off views are in ``build/spare/handoff/`` and
+``build/eco2/handoff/``.
 
 Masks of revision B
 ~~~~~~~~~~~~~~~~~~~
@@ -539,7 +544,8 @@ pin's own M1 shape. Two checks of the project's stand in for the item:
   revision A's and revision B's final GDS and XORs them. It fails when any
   layer but V1, M2, V2 and M3 differs. In run r32, on the GDS files that a
   clean checkout of commit 2024353 built, M1, every base layer and V3 to M9
-  are unchanged, so the M1 mask keeps its shapes:
+  are unchanged, so the M1 mask keeps its shapes. Run r33 gave the same
+  report inside ``make signoff``:
 
 .. csv-table:: Mask comparison of revision B against revision A (run r32)
    :header: "Layer", "Differing area", "Differing polygons"

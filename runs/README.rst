@@ -342,3 +342,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0 (r31)
      - 41,595 cells; M2 3.15 um2 and M3 2.64 um2 differ
+   * - r33, ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout, with the mask comparison
+     - cb7bf32
+     - SIGNOFF PASS with ``--release`` for 1.0 to 1.4 and revision A; revision B FAIL with ``--release`` on the open M1 item; every own script passed, the mask comparison among them; all seven layouts byte for byte those of r31
+     - +38.6
+     - 0
+     - worst +10.3 (sign-off)
+     - 0
+     - 0
+     - 41,595 cells (774 spare, 35 reconnected in B, 24 of them spares)

@@ -10,7 +10,7 @@ statistics and a defect map are kept in sixteen 256x64 SRAMs and read over an
 AHB-Lite slave on the 400 MHz fabric clock. The block is flat in ASAP7, with
 the ADC macro at its lower-left corner.
 
-![routed layout of release 1.1 in the frozen outline, drawn from the layout of run r31](doc/layout.png)
+![routed layout of release 1.1 in the frozen outline, drawn from the layout of run r31, whose DEF r33 rebuilt byte for byte](doc/layout.png)
 
 ## Targets and results
 
@@ -18,9 +18,9 @@ Releases 1.0 and 1.1 are the block at the specification's targets: 1,000
 ps word clock, the outline frozen at RTL freeze, 53% utilization. The table
 gives 1.1, whose classifier rule is current, with 1.0 in parentheses where
 it differs. Every figure comes from run
-r31, the release run of 1.5 from a clean checkout of commit 31ac653, which
-rebuilt every release and whose record check found the figures recorded at
-each release's sign-off again. The last column is the latest release (1.5
+r33, a clean-checkout release run of commit cb7bf32 that rebuilt every
+release byte for byte as r31 did and whose record check found the recorded
+figures again. The last column is the latest release (1.5
 revision A, the 1.1 GHz grade in the compact outline).
 
 | Target | Specification | 1.1 (1.0) | 1.5 revision A |
@@ -53,9 +53,9 @@ cycles, as its note says, so "proved" stands only where a proof ran.
 
 ## Releases
 
-The figures of this README describe commit 31ac653 (run r31). Later
-commits change documents and add the mask comparison of revision B,
-which reads the GDS and changes no build output (run r32).
+The figures of this README come from commit cb7bf32 (r33), whose layouts
+are those of 31ac653 (r31); it adds only the mask comparison (r32) and
+documents. Later commits change documents only.
 
 | Release | What it is | Commit | Run | Result |
 |---|---|---|---|---|
@@ -66,8 +66,8 @@ which reads the GDS and changes no build output (run r32).
 | 1.4 | 1.3 at 1.1 GHz | 5c35e26 | r27 | SIGNOFF PASS with `--release` |
 | 1.5 | A: 1.4 with spare cells; B: a metal-only fix on A | 31ac653 | r31 | A: SIGNOFF PASS with `--release`; B: FAIL with `--release` on its one open item, so 1.5 is not signed off as a whole |
 
-Each later release run signed off the earlier releases again; r31 did so
-for 1.0 to 1.4. Take 1.1 for a 1.0 GHz drive, 1.3 for the compact,
+Each later release run signed off the earlier releases again, and r33 did
+so for 1.0 to 1.4 and revision A of 1.5 once more. Take 1.1 for a 1.0 GHz drive, 1.3 for the compact,
 low-power block, 1.4 for 1.1 GHz, and revision A of 1.5 where later fixes
 in metal are wanted.
 
@@ -75,7 +75,8 @@ in metal are wanted.
 
 - `turda_dsc_eco2:frozen:layer/M1` in `signoff/pending` (reason 'tool:'):
   sign-off counts each VIA12 that revision B adds on a pin as an M1 change
-  (50); the mask comparison finds M1 and every base layer unchanged (r32).
+  (50); the mask comparison finds M1 and every base layer unchanged (r32,
+  r33).
   Design review X1; release notes, Release 1.5.
 - Revision B's ECO stage: the router's check in its scratch session counts
   stand-ins, and held-layer dead ends remain (release notes, Release 1.5).
