@@ -129,13 +129,19 @@ ADC interface margins
 
 The macro launches its samples 40 to 160 ps after its clock pin, while the
 capture registers see the whole tree. The capture registers therefore take
-the samples on the falling edge. With insertion delay *L* to the capture
-registers (at most 350 ps):
+the samples on the falling edge. The macro's Liberty view of every corner
+carries the whole range as two rising-edge arcs from the clock pin to each
+data pin, of 40 ps and 160 ps, so the timer checks hold against 40 ps and
+setup against 160 ps at SS, TT and FF. With insertion delay *L* to the
+capture registers (at most 350 ps):
 
-* setup slack = 500 + L - 160 - t_setup - 30 ps, at least 280 ps for L = 0;
-* hold slack = 40 + 500 - L - t_hold - 8 ps, at least 180 ps for L = 350 ps.
+* setup slack = 500 + L - 160 - t_setup - 30 ps, about 275 ps for L = 0;
+* hold slack = 40 + 500 - L - t_hold - 8 ps, about 160 ps for L = 350 ps.
 
-Both keep over 150 ps for any tree within the limit.
+The figures take the capture registers' t_setup and t_hold at SS, about
+33 ps and 22 ps. The constraints' 5% derates also apply to the macro's arcs,
+which the timer then takes as 38 ps and 168 ps, so setup loses a further 8 ps
+and hold 2 ps. Both keep over 150 ps for any tree within the limit.
 
 SRAM bus margins
 ~~~~~~~~~~~~~~~~
@@ -522,12 +528,12 @@ The loop keeps its delay of 6 cycles, and the two spare cycles are unused
 Hold at the macro
 ~~~~~~~~~~~~~~~~~
 
-The macro launches its samples 40 to 160 ps after its clock pin, while the
-capture registers see the tree. They capture on the falling edge (section
-ADC interface margins), where their clock arrives at most 254.8 ps after the
-pin at SS on the late side, which is the side that the hold check takes. In
-run r09 the 24 capture registers have these worst slacks (the macro-interface
-target script):
+The capture registers take the samples on the falling edge, and hold is
+checked against the early bound of 40 ps at every corner (section ADC
+interface margins). Their clock arrives at most 254.8 ps after the pin at SS
+on the late side, which is the side that the hold check takes. The routed
+layout of run r09, timed with both bounds, gives the 24 capture registers
+these worst slacks (the macro-interface target script):
 
 .. list-table::
    :header-rows: 1
@@ -537,12 +543,13 @@ target script):
      - FF
    * - setup
      - +476.3 ps
-     - +547.3 ps
+     - +421.3 ps
    * - hold
-     - +367.6 ps
+     - +253.6 ps
      - +354.2 ps
 
-Hold keeps about twice the 180 ps derived for any tree within the limit.
+Hold at SS exceeds the 160 ps derived for a tree at the limit by about the
+95 ps by which the routed tree is shorter.
 
 Timing targets
 --------------

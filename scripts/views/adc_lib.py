@@ -1,16 +1,17 @@
 import sys
 
 corners = {
-    "ss": dict(cond="SS_0P63V_100C", volts=0.63, temp=100, delay=160, slew=(21, 31, 50, 91)),
-    "tt": dict(cond="TT_0P70V_25C", volts=0.70, temp=25, delay=100, slew=(14, 20, 32, 57)),
-    "ff": dict(cond="FF_0P77V_0C", volts=0.77, temp=0, delay=40, slew=(10, 14, 22, 40)),
+    "ss": dict(cond="SS_0P63V_100C", volts=0.63, temp=100, slew=(21, 31, 50, 91)),
+    "tt": dict(cond="TT_0P70V_25C", volts=0.70, temp=25, slew=(14, 20, 32, 57)),
+    "ff": dict(cond="FF_0P77V_0C", volts=0.77, temp=0, slew=(10, 14, 22, 40)),
 }
+early_ps = 40
+late_ps = 160
 loads = "2.88, 5.76, 11.52, 23.04"
 supply_ma = 10.0
 
 def lib(name, c):
     leak_pw = supply_ma * 1e-3 * c["volts"] * 1e12
-    d = c["delay"]
     s = ", ".join(f"{v:g}" for v in c["slew"])
     o = []
     w = o.append
@@ -127,21 +128,26 @@ def lib(name, c):
         w("      max_capacitance : 23.04;")
         w("      related_power_pin : VDD;")
         w("      related_ground_pin : VSS;")
-        w("      timing () {")
-        w("        related_pin : \"clk\";")
-        w("        timing_type : rising_edge;")
-        w("        timing_sense : non_unate;")
-        for table in ("cell_rise", "cell_fall"):
-            w(f"        {table} (adc_load_4) {{")
-            w(f"          index_1 (\"{loads}\");")
-            w(f"          values (\"{d}, {d}, {d}, {d}\");")
-            w("        }")
-        for table in ("rise_transition", "fall_transition"):
-            w(f"        {table} (adc_load_4) {{")
-            w(f"          index_1 (\"{loads}\");")
-            w(f"          values (\"{s}\");")
-            w("        }")
-        w("      }")
+        # The early arc carries an sdf_cond so that the timer keeps it, because arcs that
+        # differ in their tables alone are merged into the first one read.
+        for d, condition in ((late_ps, None), (early_ps, "1'b1")):
+            w("      timing () {")
+            w("        related_pin : \"clk\";")
+            w("        timing_type : rising_edge;")
+            w("        timing_sense : non_unate;")
+            if condition:
+                w(f"        sdf_cond : \"{condition}\";")
+            for table in ("cell_rise", "cell_fall"):
+                w(f"        {table} (adc_load_4) {{")
+                w(f"          index_1 (\"{loads}\");")
+                w(f"          values (\"{d}, {d}, {d}, {d}\");")
+                w("        }")
+            for table in ("rise_transition", "fall_transition"):
+                w(f"        {table} (adc_load_4) {{")
+                w(f"          index_1 (\"{loads}\");")
+                w(f"          values (\"{s}\");")
+                w("        }")
+            w("      }")
         w("    }")
     for pin in ("rda_p", "rda_n", "rdb_p", "rdb_n", "vref"):
         w("")

@@ -7,7 +7,9 @@ set width_um 30.0
 set height_um 48.0
 set supply_ma 10.0
 set config_cap_ff 2.0
-set corners {ss {SS 160} tt {TT 100} ff {FF 40}}
+set corners {ss SS tt TT ff FF}
+set early_ps 40
+set late_ps 160
 
 set failures 0
 
@@ -124,7 +126,7 @@ proc harness {pins path} {
 }
 
 proc main {} {
-  global views model platform here width_um height_um supply_ma config_cap_ff corners
+  global views model platform here width_um height_um supply_ma config_cap_ff corners early_ps late_ps
 
   # abstract
   set lef $views/turda_adc.lef
@@ -296,8 +298,7 @@ proc main {} {
   # liberty, one session a corner
   set tmp [exec mktemp -d]
   harness $pins $tmp/harness.v
-  dict for {corner expected} $corners {
-    lassign $expected kit_corner delay
+  dict for {corner kit_corner} $corners {
     set lib $views/turda_adc_$corner.lib
     if {![check {[file exists $lib]} "$lib exists"]} continue
     set text [read_text $lib]
@@ -358,20 +359,20 @@ proc main {} {
     check $same "$corner pins and directions agree with the LEF"
     check {[lindex [dict get $lib_pins clk] 1] == 1 && [dict get $uses clk] eq "CLOCK"} "clk is a clock pin in $corner and the LEF"
 
-    # arcs
+    # early and late arcs
     set data [lmap {name -} $pins { if {![regexp {^[ab][01]\[} $name]} continue; set name }]
-    set wanted [lsort [lmap name $data { list clk $name "Reg Clk to Q" }]]
-    check {[lsort $arcs] eq $wanted} "$corner has rising-edge arcs from clk to the 24 data pins and no other arc ([llength $arcs])"
-    set late {}
+    set wanted [lsort [concat {*}[lmap name $data { lrepeat 2 [list clk $name "Reg Clk to Q"] }]]]
+    check {[lsort $arcs] eq $wanted} "$corner has two rising-edge arcs from clk to each of the 24 data pins and no other arc ([llength $arcs])"
+    set wrong {}
     foreach name $data {
-      foreach side {max min} {
+      foreach side {min max} bound [list $early_ps $late_ps] {
         set value [expr {[dict exists $arrivals $name $side] ? [dict get $arrivals $name $side] : "none"}]
-        if {$value eq "none" || ![near $value $delay]} { lappend late "$name $side $value ps" }
+        if {$value eq "none" || ![near $value $bound]} { lappend wrong "$name $side $value ps" }
       }
       lassign [dict get $slews $name] low high
-      if {$low < 5 || $high > 100} { lappend late "$name transition $low to $high ps" }
+      if {$low < 5 || $high > 100} { lappend wrong "$name transition $low to $high ps" }
     }
-    check {![llength $late]} "$corner data valid $delay ps after clk, transition 5 to 100 ps at 10 fF [join [lrange $late 0 3] {, }]"
+    check {![llength $wrong]} "$corner data valid $early_ps ps (min) to $late_ps ps (max) after clk, transition 5 to 100 ps at 10 fF [join [lrange $wrong 0 3] {, }]"
 
     # configuration inputs
     set loads {}
