@@ -358,10 +358,10 @@ disabled (ADC_CTRL.EN = 0), except in test mode.
 After ``hresetn`` rises, ``ahb_hreadyout`` stays low for three ``hclk``
 cycles, and the interconnect must hold ``ahb_hready`` low with it. The first
 transfer can start in the cycle after ``ahb_hreadyout`` rises. After a word
-reset, STATUS.WRESET reads 1 for 24 to 56 ns after the reset is released, and
-an access to word-clock state (coefficients, EVT_DROP, records and maps) ends
-with ERROR while it does. The first such access can start once WRESET reads
-0.
+reset, STATUS.WRESET reads 1 until 24 to 56 ns after the word domain leaves
+reset, and a read of word-clock state (coefficients, EVT_DROP, records and
+maps) or a coefficient write ends with ERROR while it does. The first such
+access can start once WRESET reads 0.
 
 A reset of one domain alone leaves the other running. ``hresetn`` alone
 returns every fabric register to its reset value, which clears ADC_CTRL.EN,
@@ -913,7 +913,8 @@ Software sequence
 -----------------
 
 1. Write ADC_CTRL.EN = 1 and ADC_CFG, then poll STATUS until WRESET reads 0.
-2. Optionally write CTRL.CLEAR = 1 and poll until CTRL.CLEAR reads 0.
+2. Optionally write CTRL.CLEAR = 1 and poll until CTRL.CLEAR reads 0. If
+   STATUS.WRESET_SEEN then reads 1, write 1 to it and start again from step 1.
 3. Write the settings (EQ_CFG, SYNC_OFFSET, seeds, target taps, thresholds,
    N_OFFSET) and the initial coefficients.
 4. Write CTRL with RUN = 1 and the wanted ADAPT, and poll STATUS.RUNNING.

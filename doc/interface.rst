@@ -238,7 +238,8 @@ stands for the symbol d = +1 when 1 and d = -1 when 0.
 When ``servo_sector_sync`` is high in cycle q_s, both generators restart from
 their seeds (SEED_MAIN, SEED_ADJ), and pattern bit *j* belongs to sample
 m = 2*q_s + SYNC_OFFSET + j. The pattern is then aligned until the next sector
-sync, the end of the run, or a word reset.
+sync, the end of the run, or a word reset. Only a sector sync while the
+scanner is running aligns the pattern.
 
 ::
 
@@ -371,19 +372,21 @@ Each window coded 01 or 10 posts one event word:
    * - 13:0
      - metric: min(S_MA >> 8, 16383) for 01, min(S_AA >> 8, 16383) for 10
 
-The events pass an 8-entry FIFO in order. An event that finds the FIFO full
-is dropped and counted in EVT_DROP (16 bits, saturating). The output is
-valid/ready: a word transfers at each rising edge of ``evt_clk`` at which
-``evt_valid`` and ``evt_ready`` are both high. ``evt_valid`` never falls
-without a transfer, except by a word reset, and ``evt_data`` does not change
-while ``evt_valid`` is high without a transfer. The latency from a window's
-last sample to its event at the port is not specified beyond 32 cycles.
+The events pass in order through a FIFO that holds eight events, the one at
+the port included. An event that finds the FIFO full is dropped and counted in
+EVT_DROP (16 bits, saturating). The output is valid/ready: a word transfers
+at each rising edge of ``evt_clk`` at which ``evt_valid`` and ``evt_ready``
+are both high. ``evt_valid`` never falls without a transfer, except by a word
+reset, and ``evt_data`` does not change while ``evt_valid`` is high without a
+transfer. An event reaches the port within 32 cycles of the window's last
+sample, or of the transfer of the event before it, whichever is later.
 
 Wedges
 ------
 
 A wedge opens when ``servo_wedge_start`` is high in a cycle in which the
-scanner is running. The wedge open before it, if any, ends in that cycle. The
+scanner is running. The cycle of the wedge start is the first cycle of the new
+wedge, and the wedge open before it, if any, ends with the cycle before. The
 open wedge also ends when the run stops. A wedge start must follow the
 previous one by at least 32 cycles.
 
@@ -475,8 +478,8 @@ addresses. Any other transfer, and any access outside the map, ends with an
 ERROR response and changes nothing. Wait states are inserted with
 ``ahb_hreadyout`` low. A fabric register access takes one wait state. An
 ERROR response is one wait state followed by the two ERROR cycles that
-AHB-Lite requires. Writes to the read-only registers ID and EVT_DROP are
-ignored and end with OKAY.
+AHB-Lite requires. A write to ID or EVT_DROP ends with OKAY and changes
+nothing, also while STATUS.WRESET is 1.
 
 Address map
 ~~~~~~~~~~~
@@ -492,9 +495,11 @@ Address map
      - coefficients: 0x0100 + 4*(16*f + k), f = 0 (AM), 1 (BM), 2 (AA), 3 (BA),
        k = tap
    * - 0x4000 to 0x7FFF
-     - statistics: 0x4000 + 32*wedge + 4*word, read only
+     - statistics: 0x4000 + 32*wedge + 4*word, read only, a write ends with
+       ERROR
    * - 0x8000 to 0xBFFF
-     - defect map: 0x8000 + 32*wedge + 4*word, read only
+     - defect map: 0x8000 + 32*wedge + 4*word, read only, a write ends with
+       ERROR
    * - others
      - ERROR
 
@@ -528,7 +533,8 @@ CTRL.RUN is 1.
      - RO, bit 3 W1C
      - see text
      - 0 WRESET (word domain in reset), 1 RUNNING (word side running),
-       2 CLEARING, 3 WRESET_SEEN (a word reset happened since last cleared)
+       2 CLEARING (a clear is pending or running, as CTRL.CLEAR),
+       3 WRESET_SEEN (a word reset happened since last cleared)
    * - 0x0C
      - ADC_CTRL
      - RW
@@ -613,25 +619,29 @@ Control and word-clock state
 ----------------------------
 
 Run. Writing CTRL.RUN = 1 starts a run. The word side copies every setting and
-CTRL.ADAPT when it sees RUN rise, then sets STATUS.RUNNING. Writing RUN = 0
-stops the run: the open wedge ends and is written back, then RUNNING clears.
-Measuring starts at the first wedge start after RUNNING is set.
+CTRL.ADAPT when it sees RUN rise, then sets STATUS.RUNNING. RUNNING reads 1
+within 20 word-clock cycles and four ``hclk`` cycles after the write ends.
+Writing RUN = 0 stops the run: the open wedge ends and is written back, then
+RUNNING clears. Measuring starts at the first wedge start after RUNNING is set.
 
 CTRL writes. While RUN is 1, a CTRL write that sets CLEAR or changes ADAPT ends
 with ERROR and changes nothing. A write that sets RUN or CLEAR ends with ERROR
 while STATUS.WRESET is 1, while STATUS.RUNNING is 1 with RUN at 0 (the run is
 still ending), or when it sets both. RUN = 1 while a clear is pending or
-running ends with ERROR; CLEAR = 1 then is accepted and changes nothing.
+running ends with ERROR. CLEAR = 1 then is accepted, writes ADAPT and leaves
+the clear as it is.
 
 Clear. CTRL.CLEAR = 1, accepted only while stopped, writes every statistics
 record to zero and every defect-map code to 11, in 256 word-clock cycles. CLEAR
 reads 1 until the clear has finished.
 
 Word-clock state. Coefficients, EVT_DROP and the SRAM windows live in the word
-domain. Every access to them is one request to the word side, which takes
-about 12 fabric cycles, with ``ahb_hreadyout`` low meanwhile. While
-STATUS.WRESET is 1 such an access ends with ERROR at once. A coefficient write
-ends with ERROR while RUN or RUNNING is 1.
+domain. Every access to them is one request to the word side, with
+``ahb_hreadyout`` low meanwhile. It takes at most 16 ``hclk`` cycles while the
+memories are free, and a record read also waits while the scanner uses its
+SRAM group. While STATUS.WRESET is 1 such a read or coefficient write ends
+with ERROR at once. A coefficient write ends with ERROR while RUN or RUNNING
+is 1.
 
 Record reads. A read of word 0 of a statistics or defect-map record reads the
 whole 256-bit record into a holding register in one request, and tags it with
@@ -719,12 +729,16 @@ raises no new request until the previous acknowledge has fallen.
 Every word reset is reported to the fabric by a handshake: a word-side flag,
 set by the reset, stays high until the fabric has seen it, and the word side
 takes no request until then. STATUS.WRESET therefore stays 1 for the handshake
-and seven more ``hclk`` cycles after the word reset is released (24 to 56 ns).
-Resets that overlap in that time are reported once.
+and seven more ``hclk`` cycles, until 24 to 56 ns after the word domain leaves
+reset. Resets that overlap in that time are reported once.
 
-A RUN or CLEAR written in the few cycles after a short word reset ends, before
-the fabric has seen that reset, is accepted and then cleared by it. A run
-taken so is dropped before any wedge opens; a clear taken so runs to the end.
+A RUN or CLEAR written after a word reset is asserted but before the fabric
+has seen it (within four ``hclk`` cycles, so mostly just after a short reset)
+ends with OKAY, is then cleared by that reset and dropped, and
+STATUS.WRESET_SEEN is set. STATUS.RUNNING can read 1 for a few cycles while
+such a run is dropped. A clear that the word side took before the request was
+dropped runs to the end with CTRL.CLEAR at 0, and a record read or a run waits
+for it.
 
 After RUN is written to 0, STATUS.RUNNING stays 1 for at least eight word
 cycles and until the open wedge has been written back.
