@@ -532,7 +532,8 @@ CTRL.RUN is 1.
      - STATUS
      - RO, bit 3 W1C
      - see text
-     - 0 WRESET (word domain in reset), 1 RUNNING (word side running),
+     - 0 WRESET (word domain in reset), 1 RUNNING (word side running, 0 while
+       the word domain is in reset),
        2 CLEARING (a clear is pending or running, as CTRL.CLEAR),
        3 WRESET_SEEN (a word reset happened since last cleared)
    * - 0x0C
@@ -622,7 +623,8 @@ Run. Writing CTRL.RUN = 1 starts a run. The word side copies every setting and
 CTRL.ADAPT when it sees RUN rise, then sets STATUS.RUNNING. RUNNING reads 1
 within 20 word-clock cycles and four ``hclk`` cycles after the write ends.
 Writing RUN = 0 stops the run: the open wedge ends and is written back, then
-RUNNING clears. Measuring starts at the first wedge start after RUNNING is set.
+RUNNING clears, within 41 word-clock cycles and four ``hclk`` cycles after the
+write ends. Measuring starts at the first wedge start after RUNNING is set.
 
 CTRL writes. While RUN is 1, a CTRL write that sets CLEAR or changes ADAPT ends
 with ERROR and changes nothing. A write that sets RUN or CLEAR ends with ERROR
@@ -741,7 +743,8 @@ dropped runs to the end with CTRL.CLEAR at 0, and a record read or a run waits
 for it.
 
 After RUN is written to 0, STATUS.RUNNING stays 1 for at least eight word
-cycles and until the open wedge has been written back.
+cycles and until the open wedge, and any wedge that ended just before the
+stop, have been written back.
 
 Macro enable and configuration
 ------------------------------

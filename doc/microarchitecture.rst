@@ -149,10 +149,14 @@ Signals between units
      - ``run_active`` and the shadowed ADAPT
    * - ``scan_busy``
      - class, stats, dmap to shadow
-     - a wedge end or its write-back is in progress
+     - a wedge end or its write-back is in progress, or a stop's close is held
+   * - ``update_busy``
+     - stats, dmap to class
+     - a record update or a map write is in progress
    * - ``running``
      - shadow, ahb (asynchronous)
-     - ``run_active`` or ``scan_busy``; STATUS.RUNNING
+     - ``run_active`` or ``scan_busy``, low while the word domain is in reset;
+       STATUS.RUNNING
    * - ``clear_start``, ``clear_busy``
      - shadow, sram_port
      - one-cycle start of the clear engine; high for its 256 cycles
@@ -179,7 +183,9 @@ Signals between units
      - one-cycle pulse with the classified window (``window_t``)
    * - ``wedge_end``, ``end_wedge``
      - class, stats, dmap
-     - one-cycle pulse, after the last ``win_valid`` of that wedge
+     - one-cycle pulse, after the last ``win_valid`` of that wedge; a stop's
+       close waits while an earlier wedge end or ``update_busy`` is pending, so
+       that each wedge end finds stats and dmap idle
    * - ``coef_wr``, ``coef_idx``, ``coef_wdata``, ``coef_rdata``
      - access, lms
      - one-cycle write strobe (also the ``wclk_lms`` gate enable); index
