@@ -48,14 +48,38 @@ SDC_FUNC_fast := constraints/func_fast.sdc constraints/func.sdc
 VARIANT_PATCHES_spare := eco/$(RELEASE_ECO) low_power fast spare
 VARIANT_BASE_spare := compact low_power fast
 SDC_FUNC_spare := $(SDC_FUNC_fast)
+# Releases 1.0.1 to 1.5.1: each release above with the wedge-end, stop and RUNNING fixes
+# (eco/eco3 on the sources of 1.0 to 1.2, eco/eco3_low_power on those of 1.3 to 1.5),
+# laid out again with the settings that VARIANT_BASE_NAME lists, the last of them read last.
+# Revision B of 1.5.1 is the metal-only ECO of 1.5 on revision A of 1.5.1.
+FIXED_VARIANTS := eco3 eco1_eco3 compact_eco3 low_power_eco3 fast_eco3 spare_eco3
+VARIANT_PATCHES_eco3 := eco/eco3
+VARIANT_PATCHES_eco1_eco3 := eco/$(RELEASE_ECO) eco/eco3
+VARIANT_PATCHES_compact_eco3 := eco/$(RELEASE_ECO) eco/eco3
+VARIANT_BASE_compact_eco3 := compact
+VARIANT_PATCHES_low_power_eco3 := eco/$(RELEASE_ECO) low_power eco/eco3_low_power
+VARIANT_BASE_low_power_eco3 := compact low_power
+VARIANT_PATCHES_fast_eco3 := eco/$(RELEASE_ECO) low_power fast eco/eco3_low_power
+VARIANT_BASE_fast_eco3 := compact low_power fast
+SDC_FUNC_fast_eco3 := $(SDC_FUNC_fast)
+VARIANT_PATCHES_spare_eco3 := $(VARIANT_PATCHES_spare) eco/eco3_low_power
+VARIANT_BASE_spare_eco3 := compact low_power fast spare
+SDC_FUNC_spare_eco3 := $(SDC_FUNC_fast)
+METAL_ECO_spare_eco3 := eco2
+METAL_ECO_NAME_spare_eco3_eco2 := eco2_eco3
+FIXED_METAL_ECO_PAIRS := $(foreach variant,$(FIXED_VARIANTS),$(addprefix $(variant):,$(METAL_ECO_$(variant))))
+# the unit proofs of the low-power sources take their reference from these
+PROVE_GOLD_low_power_eco3 := eco1_eco3
 # the word period of the grade's copy of the ADC model, for the simulations that make runs
 WORD_PERIOD_NS_fast := 0.909
 WORD_PERIOD_NS_spare := 0.909
+WORD_PERIOD_NS_fast_eco3 := 0.909
+WORD_PERIOD_NS_spare_eco3 := 0.909
 WORD_PERIOD_ARGS := $(if $(WORD_PERIOD_NS_$(VARIANT)),+word_period_ns=$(WORD_PERIOD_NS_$(VARIANT)))
 ifneq ($(VARIANT),)
 ifneq ($(ECO),)
-BUILD := build/$(ECO)
-SOURCE_NAME := $(ECO)
+SOURCE_NAME := $(or $(METAL_ECO_NAME_$(VARIANT)_$(ECO)),$(ECO))
+BUILD := build/$(SOURCE_NAME)
 VARIANT_PATCHES := $(VARIANT_PATCHES_$(VARIANT)) eco/$(ECO)
 METAL_ECO := $(ECO)
 else
@@ -66,7 +90,8 @@ endif
 SOURCE_BUILD := $(if $(VARIANT_PATCHES),$(BUILD),build/$(RELEASE_ECO))
 DESIGN_JSON := $(SOURCE_BUILD)/design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(SOURCE_NAME).toml
-VARIANT_SETTINGS := $(foreach name,$(VARIANT_BASE_$(VARIANT)) $(VARIANT),flow/variants/$(name).tcl)
+SETTINGS_NAMES := $(VARIANT_BASE_$(VARIANT)) $(if $(filter $(FIXED_VARIANTS),$(VARIANT)),,$(VARIANT))
+VARIANT_SETTINGS := $(foreach name,$(SETTINGS_NAMES),flow/variants/$(name).tcl)
 else ifeq ($(ECO),)
 BUILD := build
 SOURCE_BUILD := $(BUILD)
@@ -80,7 +105,7 @@ DESIGN_JSON := $(BUILD)/design.json
 SIGNOFF_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 VARIANT_SETTINGS :=
 endif
-export DSC_VARIANT := $(VARIANT)
+export DSC_VARIANT := $(lastword $(SETTINGS_NAMES))
 
 # design inputs
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
@@ -160,14 +185,17 @@ $(BUILD)/design.json: $(STAMPS)/sources
 
 sources: $(BUILD)/design.json
 
-# the derivative's RTL against the released ECO's, unit by unit, by a sequential proof with
-# the open prover, then three wrong copies of the derivative that the proof must reject
+# the derivative's RTL against the released ECO's (or that of PROVE_GOLD_NAME), unit by unit,
+# by a sequential proof with the open prover, then three wrong copies of the derivative that
+# the proof must reject
 .PHONY: prove_units
 PROVE_DEPTH ?= 16
 
+PROVE_GOLD := $(or $(PROVE_GOLD_$(VARIANT)),$(RELEASE_ECO))
+
 prove_units: sources
-	$(MAKE) VARIANT= ECO= $(RELEASE_ECO)_sources
-	python3 tests/equivalence/prove.py --gold build/$(RELEASE_ECO)/src --gate $(BUILD)/src \
+	$(if $(PROVE_GOLD_$(VARIANT)),$(MAKE) VARIANT=$(PROVE_GOLD) ECO= sources,$(MAKE) VARIANT= ECO= $(RELEASE_ECO)_sources)
+	python3 tests/equivalence/prove.py --gold build/$(PROVE_GOLD)/src --gate $(BUILD)/src \
 	  --build $(BUILD)/prove_units --depth $(PROVE_DEPTH) --jobs $(SYNTH_THREADS) --mutants
 
 ifeq ($(SOURCES_READY),)
@@ -466,11 +494,11 @@ early: $(PLACE_DB)
 check_views:
 	$(PNR_RUN) tests/views/check_views.tcl
 
-# CI places release 1.0 and revision A of release 1.5, whose settings read those of the
-# 1.1 GHz grade, the low-power and the compact block. The benches of 1.0, 1.1 and revision
-# B run without coverage and mutants, which revision A's bench runs and make signoff runs on
-# every release; the 1.3 sources are written and proved against 1.1 unit by unit, and the
-# grade's RTL files are compared with them.
+# CI places releases 1.0.1 and revision A of 1.5.1, whose settings read those of the
+# 1.1 GHz grade, the low-power and the compact block. The benches of 1.0.1, 1.1.1 and
+# revision B run without coverage and mutants, which revision A's bench runs and make signoff
+# runs on every release; the 1.3.1 sources are written and proved against 1.1.1 unit by unit,
+# and the grade's RTL files are compared with them.
 # each step's wall time, into build/ci_times.txt and the log
 comma := ,
 define ci_step
@@ -483,30 +511,32 @@ ci:
 	$(call ci_step,tools)
 	$(call ci_step,check_views)
 	$(call ci_step,model)
-	$(call ci_step,bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
-	$(call ci_step,eco1_sources)
-	$(call ci_step,ECO=eco1 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
-	$(call ci_step,place)
-	$(call ci_step,check_floorplan)
-	$(call ci_step,equiv)
-	$(call ci_step,early)
-	$(call ci_step,VARIANT=low_power sources)
-	$(call ci_step,VARIANT=low_power prove_units)
-	$(call ci_step,VARIANT=fast sources)
-	$(call ci_step,VARIANT=fast same_sources)
-	$(call ci_step,VARIANT=spare sources)
-	$(call ci_step,VARIANT=spare bench)
-	$(call ci_step,VARIANT=spare ECO=eco2 sources)
-	$(call ci_step,VARIANT=spare ECO=eco2 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
-	$(call ci_step,VARIANT=spare place)
-	$(call ci_step,VARIANT=spare check_floorplan)
-	$(call ci_step,VARIANT=spare equiv)
-	$(call ci_step,VARIANT=spare early)
+	$(call ci_step,VARIANT=eco3 sources)
+	$(call ci_step,VARIANT=eco3 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
+	$(call ci_step,VARIANT=eco1_eco3 sources)
+	$(call ci_step,VARIANT=eco1_eco3 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
+	$(call ci_step,VARIANT=eco3 place)
+	$(call ci_step,VARIANT=eco3 check_floorplan)
+	$(call ci_step,VARIANT=eco3 equiv)
+	$(call ci_step,VARIANT=eco3 early)
+	$(call ci_step,VARIANT=low_power_eco3 sources)
+	$(call ci_step,VARIANT=low_power_eco3 prove_units)
+	$(call ci_step,VARIANT=fast_eco3 sources)
+	$(call ci_step,VARIANT=fast_eco3 same_sources)
+	$(call ci_step,VARIANT=spare_eco3 sources)
+	$(call ci_step,VARIANT=spare_eco3 bench)
+	$(call ci_step,VARIANT=spare_eco3 ECO=eco2 sources)
+	$(call ci_step,VARIANT=spare_eco3 ECO=eco2 bench BENCH_CHECKS=lock$(comma)design$(comma)bench)
+	$(call ci_step,VARIANT=spare_eco3 place)
+	$(call ci_step,VARIANT=spare_eco3 check_floorplan)
+	$(call ci_step,VARIANT=spare_eco3 equiv)
+	$(call ci_step,VARIANT=spare_eco3 early)
 	@cat build/ci_times.txt
 
 # A derivative whose RTL is another's (SAME_SOURCES_NAME), with only its models and bench
 # patched: every RTL file of its copy against that one's.
 SAME_SOURCES_fast := low_power
+SAME_SOURCES_fast_eco3 := low_power_eco3
 .PHONY: same_sources
 
 same_sources:
@@ -611,44 +641,35 @@ mask_compare: $(FINAL_DB)
 	  --allow "$(MASK_COMPARE_ALLOW)" --report $(PNR_DIR)/mask_compare.txt \
 	  build/$(VARIANT)/pnr/6_final.gds $(PNR_DIR)/6_final.gds
 
-# A release runs it as make signoff SIGNOFF_FLAGS=--release. Release 1.0 with its ECO, each
-# derivative, and revision A with the metal-only ECO on it are independent chains, which
-# run SIGNOFF_JOBS at a time (each sign-off takes a few cores and up to about 6 GB) once the shared netlist of the released ECO exists.
+# A release runs it as make signoff SIGNOFF_FLAGS=--release. Each release of 1.0.1 to 1.5.1 is
+# a chain of its own, revision A of 1.5.1 with the metal-only ECO on it, and the chains run
+# SIGNOFF_JOBS at a time (each sign-off takes a few cores and up to about 6 GB).
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 2
-SIGNOFF_CHAINS := base $(RELEASE_VARIANTS)
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CHAINS := $(FIXED_VARIANTS)
 .PHONY: $(addprefix signoff_chain_,$(SIGNOFF_CHAINS))
 
-signoff_chain_base:
-	@status=0; $(MAKE) final || status=1; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) eco1 || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+metal_eco_config = signoff/$(DESIGN)_$(or $(METAL_ECO_NAME_$(1)_$(2)),$(2)).toml
 
-$(addprefix signoff_chain_,$(RELEASE_VARIANTS)): signoff_chain_%:
+$(addprefix signoff_chain_,$(SIGNOFF_CHAINS)): signoff_chain_%:
 	@status=0; $(MAKE) VARIANT=$* final || status=1; \
 	signoff run signoff/$(DESIGN)_$*.toml $(SIGNOFF_FLAGS) || status=1; \
-	for eco in $(METAL_ECO_$*); do \
-	  $(MAKE) VARIANT=$* ECO=$$eco final || status=1; \
-	  signoff run signoff/$(DESIGN)_$$eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	done; \
+	$(foreach eco,$(METAL_ECO_$*),$(MAKE) VARIANT=$* ECO=$(eco) final || status=1; \
+	  signoff run $(call metal_eco_config,$*,$(eco)) $(SIGNOFF_FLAGS) || status=1;) \
 	exit $$status
 
 signoff: views
-	@status=0; $(MAKE) eco1_sources && $(MAKE) ECO=eco1 synth || status=1; \
+	@status=0; \
 	$(MAKE) -k -j$(SIGNOFF_JOBS) --output-sync=target $(addprefix signoff_chain_,$(SIGNOFF_CHAINS)) || status=1; \
 	$(MAKE) check_views || status=1; \
-	$(MAKE) own_checks || status=1; \
-	$(MAKE) ECO=eco1 own_checks || status=1; \
-	for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant own_checks || status=1; done; \
-	for pair in $(METAL_ECO_PAIRS); do \
+	for variant in $(FIXED_VARIANTS); do $(MAKE) VARIANT=$$variant own_checks || status=1; done; \
+	for pair in $(FIXED_METAL_ECO_PAIRS); do \
 	  $(MAKE) VARIANT=$${pair%%:*} ECO=$${pair#*:} own_checks || status=1; \
 	done; \
 	exit $$status
 
 # hand-off views for chip integration, from the final database into their own folder
-# make handoff builds those of the releases: the ECO's and each derivative's.
+# make handoff builds those of releases 1.0.1 to 1.5.1.
 .PHONY: handoff check_handoff handoff_views check_handoff_views own_checks compare_models
 
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -677,18 +698,16 @@ $(HANDOFF_VIEWS) &: $(STAMPS)/handoff
 handoff_views: $(HANDOFF_VIEWS)
 
 ifeq ($(ECO)$(VARIANT),)
-handoff: eco1
-	$(MAKE) ECO=$(RELEASE_ECO) handoff_views
-	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant handoff_views || exit 1; done
-	@for pair in $(METAL_ECO_PAIRS); do \
+handoff:
+	@for variant in $(FIXED_VARIANTS); do $(MAKE) VARIANT=$$variant handoff_views || exit 1; done
+	@for pair in $(FIXED_METAL_ECO_PAIRS); do \
 	  $(MAKE) VARIANT=$${pair%%:*} check_handoff_views && \
 	  $(MAKE) VARIANT=$${pair%%:*} ECO=$${pair#*:} check_handoff_views || exit 1; \
 	done
 
-check_handoff: eco1
-	$(MAKE) ECO=$(RELEASE_ECO) check_handoff_views
-	@for variant in $(RELEASE_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; done
-	@for pair in $(METAL_ECO_PAIRS); do \
+check_handoff:
+	@for variant in $(FIXED_VARIANTS); do $(MAKE) VARIANT=$$variant check_handoff_views || exit 1; done
+	@for pair in $(FIXED_METAL_ECO_PAIRS); do \
 	  $(MAKE) VARIANT=$${pair%%:*} ECO=$${pair#*:} check_handoff_views || exit 1; \
 	done
 endif
