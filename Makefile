@@ -643,9 +643,9 @@ mask_compare: $(FINAL_DB)
 
 # A release runs it as make signoff SIGNOFF_FLAGS=--release. Each release of 1.0.1 to 1.5.1 is
 # a chain of its own, revision A of 1.5.1 with the metal-only ECO on it, and the chains run
-# SIGNOFF_JOBS at a time (each sign-off takes a few cores and up to about 6 GB).
+# SIGNOFF_JOBS at a time (each sign-off takes a few cores and, with its tools, up to about 14 GB).
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 2
 SIGNOFF_CHAINS := $(FIXED_VARIANTS)
 .PHONY: $(addprefix signoff_chain_,$(SIGNOFF_CHAINS))
 

@@ -38,7 +38,8 @@ set port_clocks [dict create \
               ahb_hreadyout ahb_hrdata[*] ahb_hresp hresetn}} \
   shift {scan_clk {scan_in[*] scan_out[*]}}]
 set transitions {5 10 20 40 80 160}
-set loads {1 5 10 20 40 80}
+# the first index lies above the port nets' own wire, up to about 1.4 fF in the layouts
+set loads {2 5 10 20 40 80}
 
 set_clock_uncertainty 0 [all_clocks]
 set falling_pins {}
