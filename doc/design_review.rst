@@ -16,7 +16,9 @@ V1 to V4 come from a review of the plan of the 1.1 GHz speed grade (release
 1.4), and rows G1 to G4 from findings on its sources and layouts as built
 (runs r24 to r26). Rows W1 to W4 come from a review of the plan of release
 1.5 (spare cells and a metal-only ECO), and rows X1 to X7 from findings on its
-layouts and ECO runs (runs r28 and r29). Rows T1 to T4 come from a review of the clock
+layouts and ECO runs (runs r28 and r29). Rows Y1 to Y3 come from findings
+on the released blocks 1.0 to 1.5, fixed in releases 1.0.1 to 1.5.1 (run
+r34). Rows T1 to T4 come from a review of the clock
 tree as built, with its one gate per enable at the root instead of one per
 branch tap, its trunk layers and the position of its test mux. Every case
 held, and the fixes are part of the interface specification and the
@@ -640,7 +642,8 @@ sign-off run r09.
        layer but V1, M2, V2 and M3; both checks were seen to fail on a
        tampered wiring file (r31).
      - the mask comparison (r32, r33); the ECO stage's report (r29, r31);
-       sign-off's frozen check (r31, and again with 1.6d in r32)
+       sign-off's frozen check (r31, and again with 1.6d in r32); the same on
+       revision B of 1.5.1, 46 changes and the mask comparison passing (r34)
    * - X2
      - A pin that revision A leaves unwired can be shut in by the routing over
        it: the router found no way into the tie-high of the AHB unit's group.
@@ -692,3 +695,31 @@ sign-off run r09.
      - None needed: repair after the tree and routing closed it, +45.7 ps in
        the final family report.
      - the family reports of r28
+   * - Y1
+     - A stop written a few cycles after a wedge start closed a second wedge
+       while the first wedge's end still waited: the classifier kept one
+       pending end, so the two passes merged into one update, and a second
+       end during the statistics engine's read-modify-write tore the record
+       and left the run unstoppable.
+     - serious
+     - A stop's close waits in the classifier while an earlier end is
+       pending or the statistics or map engine is busy; wedge starts at least
+       32 cycles apart leave no other pair of ends closer than one update.
+     - ``stop_sweep`` in the ``update_reset`` run, and sign-off's faults
+       check with the released RTL planted (1.1.1, 1.5.1 B)
+   * - Y2
+     - STATUS.RUNNING came from a register with a synchronous reset, which
+       does not act with the word clock stopped, so it read 1 in word reset.
+     - serious
+     - RUNNING reaches the fabric gated by the word reset, as the
+       acknowledges do.
+     - ``running_reset`` in the ``disable`` run and alone with the gate
+       watchers
+   * - Y3
+     - The ADC macro's views gave one launch delay per corner (160 ps at SS,
+       40 ps at FF), so hold at SS and setup at FF were timed against a
+       launch that the macro does not promise.
+     - minor
+     - Every corner's view carries an arc of 40 ps and one of 160 ps.
+     - the views check (``make check_views``), which fails on a view with
+       one bound; sign-off's slack and rebuilt checks

@@ -395,16 +395,17 @@ the final netlist through every chain.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 from the ECO's final
-database into ``build/eco1/handoff/``, and those of release 1.2 from the
-derivative's into ``build/compact/handoff/``, and ``make check_handoff`` runs
-their QA test: every
+``make handoff`` writes the views of releases 1.0.1 to 1.5.1 from their
+final databases into ``build/NAME/handoff/`` (``eco3``, ``eco1_eco3``,
+``compact_eco3``, ``low_power_eco3``, ``fast_eco3``, ``spare_eco3`` and
+``eco2_eco3``), and ``make check_handoff`` runs their QA test: every
 netlist port is a LEF pin on its planned edge and layer, the supply pins lie
 on M8 and M9 only, the obstructions cover the outline on M1 to M7, each
 Liberty model loads at its own corner with every port timed against its
 clock, and each SDC loads alone and creates the project's clocks. ``make
-signoff`` runs the QA test on the views of all three releases, those of 1.0
-in ``build/handoff/``.
+signoff`` runs the QA test on the views of every release it builds. The
+models' output tables start at a load of 2 fF, above the wire of each
+output pin's own net.
 
 .. list-table::
    :header-rows: 1
@@ -908,6 +909,22 @@ What changes for the SoC against 1.4:
   and the AHB inputs ask up to 46 ps more hold at SS, ``evt_ready`` asks
   27.3 ps more setup. Sign-off's port budgets pass on both revisions; the
   causes of the moves were not traced path by path.
+
+Releases 1.0.1 to 1.5.1
+-----------------------
+
+Releases 1.0.1 to 1.5.1 are releases 1.0 to 1.5 with three fixes, each
+laid out again in the outline and with the pins of the release it fixes,
+and are used as those releases are. A stop written just after a wedge start
+ends both wedges, each written back whole, and STATUS.RUNNING reads 0
+within 41 word-clock cycles and four ``hclk`` cycles after the RUN = 0
+write, so step 6 of the software sequence ends within that time. RUNNING
+reads 0 whenever the word domain is in reset. The ADC macro's views carry
+the launch range of 40 to 160 ps at every corner, so the block's own hold
+and setup at the macro are timed against both bounds (design specification,
+section ADC interface margins). The port arcs of the new views were not
+compared with those of the releases fixed; sign-off's port budgets pass on
+every release.
 
 Software sequence
 -----------------

@@ -351,3 +351,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0
      - 41,595 cells (774 spare, 35 reconnected in B, 24 of them spares)
+   * - r34, releases 1.0.1 to 1.5.1: the fixes laid out from synthesis, ``make signoff SIGNOFF_FLAGS=--record`` in the working tree, killed runs repeated alone
+     - 2c95b82 to 48a376b
+     - SIGNOFF PASS for 1.0.1, 1.1.1, 1.2.1, 1.4.1 and revision A; revision B OPEN on the frozen M1 item; 1.3.1 FAIL on its routing check, whose router ran out of memory (passed alone)
+     - +36.4, +29.7, +46.6, +48.1, +18.6, +33.4, +33.4
+     - 0
+     - worst +1.1, +1.4, +15.1, +13.2, +9.8, +12.6, +12.6 (sign-off)
+     - 0
+     - 0
+     - 35,828 to 37,176 cells synthesized, 40,743 to 42,768 placed
