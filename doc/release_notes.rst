@@ -1,9 +1,12 @@
 Turda-DSC release notes
 =======================
 
-Turda-DSC has six releases of one design, all built from one checkout. Each
-release derives from the one before it, and every release run rebuilds and
-signs off the earlier releases again.
+Turda-DSC has six releases of one design and a fixed revision of each, all
+built from one checkout. Releases 1.0.1 to 1.5.1 are releases 1.0 to 1.5
+with the fixes of the stop near a wedge start, of STATUS.RUNNING in word
+reset and of the ADC macro's views, each laid out again. ``make signoff``
+builds and signs off releases 1.0.1 to 1.5.1. Releases 1.0 to 1.5 are built
+and signed off at commit ca69baf.
 
 .. csv-table::
    :header: "Release", "What it is", "Derives from", "Build", "Sign-off configuration", "Release run"
@@ -15,10 +18,17 @@ signs off the earlier releases again.
    "1.4", "1.3 at a 1.1 GHz word clock", "1.3", "``make VARIANT=fast final``", "``turda_dsc_fast``", "r27, commit 5c35e26"
    "1.5 A", "1.4 with a spare-cell pool and a metal revision field", "1.4", "``make VARIANT=spare final``", "``turda_dsc_spare``", "r31, commit 31ac653"
    "1.5 B", "a metal-only ECO on revision A", "1.5 A", "``make VARIANT=spare ECO=eco2 final``", "``turda_dsc_eco2``", "r31, commit 31ac653"
+   "1.0.1", "1.0 with the fixes", "1.0", "``make VARIANT=eco3 final``", "``turda_dsc_eco3``", "r35, commit 61883a3"
+   "1.1.1", "1.1 with the fixes", "1.1", "``make VARIANT=eco1_eco3 final``", "``turda_dsc_eco1_eco3``", "r35, commit 61883a3"
+   "1.2.1", "1.2 with the fixes", "1.2", "``make VARIANT=compact_eco3 final``", "``turda_dsc_compact_eco3``", "r35, commit 61883a3"
+   "1.3.1", "1.3 with the fixes", "1.3", "``make VARIANT=low_power_eco3 final``", "``turda_dsc_low_power_eco3``", "r35, commit 61883a3"
+   "1.4.1", "1.4 with the fixes", "1.4", "``make VARIANT=fast_eco3 final``", "``turda_dsc_fast_eco3``", "r35, commit 61883a3"
+   "1.5.1 A", "1.5 A with the fixes", "1.5 A", "``make VARIANT=spare_eco3 final``", "``turda_dsc_spare_eco3``", "r35, commit 61883a3"
+   "1.5.1 B", "the metal-only ECO of 1.5 on 1.5.1 A", "1.5.1 A", "``make VARIANT=spare_eco3 ECO=eco2 final``", "``turda_dsc_eco2_eco3``", "r35, commit 61883a3"
 
-Every figure in these notes comes from run r33 unless it names another run.
-Run r33 is a clean checkout of commit cb7bf32 through ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make handoff``. It rebuilt all seven
+The figures of releases 1.0 to 1.5 come from run r33 unless they name
+another run. Run r33 is a clean checkout of commit cb7bf32 through ``make
+signoff SIGNOFF_FLAGS=--release`` and ``make handoff``. It rebuilt all seven
 layouts byte for byte as the release run of 1.5 (r31) did, sign-off's
 record check found the figures recorded at each release's own sign-off
 again, and every sign-off figure and every line of the project's target
@@ -26,7 +36,8 @@ scripts equals that of r31. The target scripts gave the figures of each
 earlier release run as well. Each section compares a
 release with the one it derives from. Figures that rest on the memory's
 typical-only view are estimates, and so are the power figures, which carry
-each memory at 1.5 mW for analysis.
+each memory at 1.5 mW for analysis. The section Releases 1.0.1 to 1.5.1
+names the runs of its own figures.
 
 Release 1.0
 -----------
@@ -617,6 +628,133 @@ Known weaknesses
 * The SRAM bus reach (96.3 um) and the weaknesses of 1.4 that the layout
   does not change stay as in 1.4.
 
+Releases 1.0.1 to 1.5.1
+-----------------------
+
+What changed
+~~~~~~~~~~~~
+
+Releases 1.0.1 to 1.5.1 are releases 1.0 to 1.5 with three fixes. Each is
+laid out again from synthesis in the floorplan and with the settings of the
+release it fixes, and has its own sign-off configuration on that release's
+limits. Revision B of 1.5.1 is the metal-only ECO of 1.5 (``eco/eco2``) on
+the routed database of revision A of 1.5.1, so it stays a metal-only
+revision.
+
+* Stop near a wedge start. A stop's close now waits in the classifier while
+  an earlier wedge end is pending or the statistics or map engine is busy,
+  and then ends the wedge as any close does. A stop that follows a wedge
+  start by a few cycles therefore ends both wedges, each written back whole
+  in its own record and map, and the run stops. STATUS.RUNNING reads 0 within
+  41 word-clock cycles and four ``hclk`` cycles after the RUN = 0 write. Wedge
+  starts are at least 32 cycles apart and an update ends at most 19 cycles
+  after its close, so no other two wedge ends come closer.
+* STATUS.RUNNING in word reset. RUNNING reaches the fabric's synchronizer
+  gated by the word reset, as the acknowledges do, so it reads 0 whenever the
+  word domain is in reset, also with the word clock stopped.
+* ADC macro views. Every corner's Liberty view carries the whole launch
+  range, an arc of 40 ps and one of 160 ps from ``clk`` to each sample bit, so
+  hold is timed from 40 ps and setup from 160 ps at SS, TT and FF (design
+  specification, section ADC interface margins).
+
+The RTL fixes are the patches ``eco/eco3/rtl.patch`` (sources of 1.0 to 1.2)
+and ``eco/eco3_low_power/rtl.patch`` (sources of 1.3 to 1.5), applied after
+the release's own patches. Both change only ``dsc_class`` and the top: one
+flip-flop and a few gates in the classifier, and one AND gate on RUNNING. The
+unit proofs of 1.3.1 against 1.1.1 pass for every unit. The bench patches
+add two tests, ``stop_sweep`` and ``running_reset``, which ride on the
+``update_reset`` and ``disable`` runs, since design.json holds the twelve
+runs that sign-off allows; ``running_reset`` also runs alone with the gate
+watchers. Both fail on the RTL of every release 1.0 to 1.5 and pass on the
+fixed RTL. The configurations of 1.1.1 and 1.5.1 B plant the released RTL as
+a fault, which the bench must catch at every sign-off.
+
+Releases 1.0 to 1.5 keep the faults that these fix. Their layouts and
+sign-off configurations are those of commit ca69baf, at which ``make
+signoff`` builds and signs them off (run r33 at cb7bf32). The current commit
+still has their targets and configurations, but with the mended ADC views.
+
+Building and sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make VARIANT=NAME final`` builds each release into ``build/NAME/``
+(``eco3`` for 1.0.1, ``eco1_eco3``, ``compact_eco3``, ``low_power_eco3``,
+``fast_eco3``, ``spare_eco3``), from the patched copy of its sources, and
+``make VARIANT=spare_eco3 ECO=eco2 final`` builds revision B into
+``build/eco2_eco3/``. The configurations are ``signoff/turda_dsc_NAME.toml``
+on the limits of the release fixed; revision B's keeps the [frozen] table
+and goals of 1.5's. Run r34 laid all seven out and signed them off in the
+working tree, and recorded their figures. The release run r35, a
+clean checkout of commit 61883a3 through ``make signoff
+SIGNOFF_FLAGS=--release`` (101 minutes, two sign-off chains side by side)
+and ``make handoff``, rebuilt every layout byte for byte as r34 did and gave
+**SIGNOFF PASS** with ``--release`` for 1.0.1 to 1.4.1 and revision A of
+1.5.1. Revision B failed only the open M1 item of its frozen check, which
+``--release`` does not allow, so 1.5.1 is not signed off as a whole. Every
+script of the project's own passed on the seven layouts, and ``make
+handoff`` built the views of all seven.
+
+Targets against the releases fixed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from run r35. Each release meets the targets of
+the release it fixes, whose figures the sections above give. Revision B's
+figures equal revision A's where its column says nothing else.
+
+.. csv-table::
+   :header: "Target", "1.0.1", "1.1.1", "1.2.1", "1.3.1", "1.4.1", "1.5.1 A", "1.5.1 B"
+
+   "setup at SS, func (ps) and shift (ns)", "+36.4, +1.65", "+29.7, +1.63", "+46.6, +1.64", "+48.1, +1.67", "+18.6 at 909 ps, +1.63", "+33.4 at 909 ps, +1.63", "the same"
+   "hold at SS / FF, func (ps)", "+35.8 / +11.0", "+34.2 / +10.6", "+39.1 / +15.1", "+29.3 / +13.2", "+35.4 / +9.8", "+34.0 / +12.6", "the same"
+   "hold at FF, shift (ps)", "+1.1", "+1.4", "+15.1", "+13.2", "+9.8", "+12.6", "the same"
+   "word-clock insertion SS / FF, skew SS / FF (ps)", "250.8 / 158.7, 28.8 / 19.8", "258.8 / 167.7, 18.0 / 13.4", "255.1 / 168.6, 23.4 / 20.3", "264.1 / 170.1, 25.3 / 16.5", "257.4 / 177.3, 41.2 / 40.4", "256.8 / 166.1, 29.0 / 18.8", "the same tree"
+   "ADC samples, setup / hold at SS, at FF (ps)", "+465.1 / +270.0, +412.5 / +365.6", "+476.0 / +249.3, +421.2 / +351.6", "+474.1 / +262.3, +422.0 / +356.6", "+480.6 / +247.1, +423.1 / +350.6", "+412.7 / +215.5, +370.5 / +306.2", "+429.3 / +215.0, +375.5 / +311.2", "the same"
+   "SRAM pins, worst setup / hold at SS, at FF (ps, estimate)", "+101.9 / +133.3, +257.4 / +38.8", "+116.8 / +206.2, +264.3 / +75.3", "+130.9 / +168.8, +270.3 / +61.5", "+124.4 / +212.1, +278.8 / +72.4", "+83.9 / +186.3, +214.0 / +70.8", "+112.1 / +160.3, +241.9 / +57.1", "the same"
+   "SRAM bus reach (um)", "121.6", "111.2", "95.9", "95.3", "96.8", "96.8", "the same"
+   "SLVT share", "11.3%", "10.9%", "12.8%", "10.2%", "16.0%", "14.7%", "14.7%"
+   "static drop, worst rail; at the ADC pins", "0.61%; 0.29%", "0.45%; 0.29%", "0.79%; 0.29%", "0.63%; 0.29%", "0.77%; 0.29%", "0.70%; 0.29%", "the same"
+   "utilization at global placement", "53.42%", "53.50%", "69.16%", "68.76%", "69.08%", "69.25%", "the same"
+   "cells synthesized, placed", "36,665, 40,869", "37,034, 41,287", "37,034, 42,768", "35,828, 40,743", "36,633, 41,377", "37,176, 42,257", "36,478 in the patched RTL's synthesis; 42,257"
+   "power, workload at TT (mW)", "51.40", "51.01", "51.31", "48.88", "50.30", "50.47", "50.47"
+   "mutants by the bench alone, all and control", "90%, 85%", "90%, 85%", "90%, 85%", "90%, 80%", "90%, 80%", "90%, 80%", "90%, 80%"
+   "coverage, lines and branches", "98.8%, 96.9%", "98.8%, 96.9%", "98.8%, 96.9%", "98.8%, 96.7%", "98.8%, 96.7%", "98.8%, 96.7%", "98.8%, 96.7%"
+   "sign-off's rtl check, compare points on random cycles", "1,785 of 19,072", "1,784 of 19,072", "1,781 of 19,072", "1,781 of 19,074", "1,784 of 19,076", "1,783 of 19,075", "1,784 of 19,087"
+   "masks changed against revision A", "n/a", "n/a", "n/a", "n/a", "n/a", "n/a", "V1, M2, V2, M3 (mask comparison); sign-off's M1 item open"
+   "release sign-off", "PASS", "PASS", "PASS", "PASS", "PASS", "PASS", "FAIL on the frozen M1 item"
+
+The setup of 1.4.1 at 909 ps is the thinnest of the 1.1 GHz releases (1.4:
++46.3 ps), and SLVT shares and cell counts move with each new synthesis. The
+other targets of the fixed releases (outline, scan, router, DRC and LVS,
+port registers) are met as in the releases fixed.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+* Sign-off's frozen check counts the 46 VIA12 that revision B adds on pins
+  as M1 changes, the fault of the check described for 1.5, so 1.5.1 is not
+  signed off as a whole. The mask comparison finds M1 and every base layer
+  unchanged.
+* Shift-mode hold at FF is +1.1 ps in 1.0.1 and +1.4 ps in 1.1.1, the
+  thinnest figures (1.0 and 1.1: +2.9 ps).
+* The SRAM bus registers of 1.0.1 reach their farthest pin over 121.6 um
+  (1.0: 111.6 um), where the plan gives about 90 um.
+* The power-up STATUS read runs in the RTL runs of ``running_reset`` but
+  not on netlists. From random flop values the word reset synchronizer
+  keeps its start value, since its reset is low from time 0 and the word
+  clock is stopped, so RUNNING and WRESET can read either value in such a
+  simulation. In silicon the asynchronous clear holds them.
+* A Verilator run of 1.1's bench from random start seed 3 failed at 52 ns
+  on the event port's rule (``evt_valid`` fell without a transfer). It was
+  seen on the sources of 1.1 and not tried on the fixed releases.
+* Wedge starts closer than the specification's 32 cycles can still bring two
+  wedge ends together.
+* The release draws of r35 leave the survivors of the releases fixed
+  (``u_shadow.lms_active``, a clock gate's ``test_en``,
+  ``u_clkrst.run_gate_en``, ``u_access.req_armed``, ``hold_data`` and
+  ``word_ready``, ``u_class.wedge_open``), none in a fix.
+* The weaknesses of each release that the fixes don't touch stay as given
+  for it above.
+
 Make targets
 ------------
 
@@ -635,22 +773,23 @@ stage reruns only when the content of its inputs changes.
    "``make final``", "clock tree, repairs, routing, the timing ECO stage on the routed layout, fill, final database, netlist, parasitics, GDS, timing per mode and corner"
    "``make views``", "the ADC macro's LEF and Liberty, rebuilt for comparison with the committed ones"
    "``make eco1``", "the 1.0 database, the ECO's patched sources and their synthesis, the ECO on the 1.0 final database, and its finishing stages into ``build/eco1/``"
-   "``make signoff``", "every stage from a clean checkout and the whole sign-off of each of the seven configurations, in five independent chains of which ``SIGNOFF_JOBS`` (2) run side by side, then on each layout the floorplan check, the target scripts, the hand-off views with their QA test and, for revision B, the mask comparison, and the views QA (``SIGNOFF_FLAGS=--release`` for a release)"
+   "``make signoff``", "every stage of releases 1.0.1 to 1.5.1 from a clean checkout and the whole sign-off of each of their seven configurations, in six independent chains of which ``SIGNOFF_JOBS`` (2) run side by side, then on each layout the floorplan check, the target scripts, the hand-off views with their QA test and, for revision B, the mask comparison, and the views QA (``SIGNOFF_FLAGS=--release`` for a release)"
    "``make targets``", "the targets that sign-off does not measure: word-clock insertion and skew, macro-interface timing, SLVT share, cell count, drop at the ADC pins, four-state and scan-shift simulations"
-   "``make handoff``", "the releases' hand-off views in ``build/eco1/handoff/`` (1.1), ``build/compact/handoff/`` (1.2), ``build/low_power/handoff/`` (1.3), ``build/fast/handoff/`` (1.4), ``build/spare/handoff/`` and ``build/eco2/handoff/`` (1.5), with their QA test (``make check_handoff`` reads them back)"
+   "``make handoff``", "the hand-off views of releases 1.0.1 to 1.5.1 in ``build/NAME/handoff/`` (``eco3``, ``eco1_eco3``, ``compact_eco3``, ``low_power_eco3``, ``fast_eco3``, ``spare_eco3``, ``eco2_eco3``), with their QA test (``make check_handoff`` reads them back); ``make VARIANT=NAME handoff_views`` builds those of one release, 1.0 to 1.5 included"
    "``make ECO=eco1 TARGET``", "a target such as ``final``, ``targets``, ``picture`` or ``bench`` on the ECO's build and configuration"
-   "``make VARIANT=NAME TARGET``", "the same targets on a derivative's build (``compact``, ``low_power``, ``fast``, ``spare``); ``compact`` reads the 1.1 sources, and the others' ``sources`` target writes their patched copy"
+   "``make VARIANT=NAME TARGET``", "the same targets on a derivative's build (``compact``, ``low_power``, ``fast``, ``spare``, and ``eco3``, ``eco1_eco3``, ``compact_eco3``, ``low_power_eco3``, ``fast_eco3``, ``spare_eco3`` for 1.0.1 to 1.5.1); ``compact`` reads the 1.1 sources, and the others' ``sources`` target writes their patched copy"
+   "``make VARIANT=spare_eco3 ECO=eco2 TARGET``", "revision B of 1.5.1, the metal-only ECO of 1.5 on revision A of 1.5.1, built into ``build/eco2_eco3/``"
    "``make VARIANT=spare ECO=eco2 TARGET``", "revision B of 1.5: ``final`` runs the metal-only ECO on revision A's final database and the finishing stages"
-   "``make VARIANT=spare ECO=eco2 mask_compare``", "each layer of revision B's final GDS merged and XORed with revision A's; fails on a difference outside V1, M2, V2 and M3"
+   "``make VARIANT=spare ECO=eco2 mask_compare``", "each layer of revision B's final GDS merged and XORed with revision A's; fails on a difference outside V1, M2, V2 and M3 (``VARIANT=spare_eco3`` for 1.5.1)"
    "``make VARIANT=spare ECO=eco2 eco_paths``", "slack at SS and FF through the pins that the fix reads or drives (also on revision A)"
    "``make VARIANT=spare ECO=eco2 metal_eco_picture``", "the pictures of revision B with the ECO's cells and nets marked"
    "``make maps``", "density and routing-usage maps of the placement (``MAPS_STAGE=5_1_grt`` for the global route), into ``build/maps/``"
    "``make VARIANT=fast same_sources``", "the grade's RTL files compared byte for byte with the 1.3 copy"
    "``make VARIANT=fast families``", "setup at SS by path family of the placed layout (``FAMILIES_STAGE=6_final`` for the routed one)"
    "``make VARIANT=fast power_split``", "the power of a final layout in the workload at TT by group and by unit"
-   "``make VARIANT=low_power prove_units``", "the 1.3 RTL proved equal to the 1.1 RTL unit by unit with the open prover, and three wrong copies rejected"
+   "``make VARIANT=low_power prove_units``", "the 1.3 RTL proved equal to the 1.1 RTL unit by unit with the open prover, and three wrong copies rejected (``VARIANT=low_power_eco3``: 1.3.1 against 1.1.1)"
    "``make VARIANT=fast compare_models``", "the port arcs of a release's timing models against those of the release it derives from, corner by corner"
    "``make ECO=eco1 eco_picture``", "the picture of the 1.1 ECO's cells"
-   "``make picture``", "the picture of a final layout, into ``doc/layout.png`` (``doc/layout_NAME.png`` with ``VARIANT``); the committed ``doc/layout.png`` is that of 1.1, drawn by ``make ECO=eco1 picture``"
+   "``make picture``", "the picture of a final layout, into ``doc/layout.png`` (``doc/layout_NAME.png`` with ``VARIANT``); the committed ``doc/layout.png`` is that of 1.1, drawn by ``make ECO=eco1 picture``, and ``doc/layout_eco1_eco3.png`` that of 1.1.1"
    "``make bench``", "the testbench through the sign-off command"
    "``make model``", "the reference model alone at adaptation delays 6, 7 and 8"

@@ -360,3 +360,12 @@ timed. Each record (``rNN_*.rst``) gives the cause and the fix.
      - 0
      - 0
      - 35,828 to 37,176 cells synthesized, 40,743 to 42,768 placed
+   * - r35, releases 1.0.1 to 1.5.1: ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean checkout
+     - 61883a3
+     - SIGNOFF PASS with ``--release`` for 1.0.1 to 1.4.1 and revision A; revision B FAIL with ``--release`` on the open M1 item; every own script passed; all seven layouts byte for byte those of r34
+     - +36.4, +29.7, +46.6, +48.1, +18.6, +33.4, +33.4
+     - 0
+     - worst +1.1, +1.4, +15.1, +13.2, +9.8, +12.6, +12.6 (sign-off)
+     - 0
+     - 0
+     - 35,828 to 37,176 cells synthesized, 40,743 to 42,768 placed

@@ -10,42 +10,49 @@ statistics and a defect map are kept in sixteen 256x64 SRAMs and read over an
 AHB-Lite slave on the 400 MHz fabric clock. The block is flat in ASAP7, with
 the ADC macro at its lower-left corner.
 
-![routed layout of release 1.1 in the frozen outline, drawn from the layout of run r31, whose DEF r33 rebuilt byte for byte](doc/layout.png)
+![routed layout of release 1.1.1 in the frozen outline, from run r34](doc/layout_eco1_eco3.png)
 
 ## Targets and results
 
-Releases 1.0 and 1.1 are the block at the specification's targets: 1,000
-ps word clock, the outline frozen at RTL freeze, 53% utilization. The table
-gives 1.1, whose classifier rule is current, with 1.0 in parentheses where
-it differs. Every figure comes from run
-r33, a clean-checkout release run of commit cb7bf32 that rebuilt every
-release byte for byte as r31 did and whose record check found the recorded
-figures again. The last column is the latest release (1.5
-revision A, the 1.1 GHz grade in the compact outline).
+Releases 1.0.1 to 1.5.1 are releases 1.0 to 1.5 with three fixes: a stop
+written just after a wedge start now ends both wedges, each written back
+whole, and the run stops within 41 word-clock and four `hclk` cycles;
+STATUS.RUNNING reads 0 whenever the word domain is in reset; and the ADC
+macro's views carry the whole launch range of 40 to 160 ps at every corner.
+Each release is laid out again from synthesis with its own settings and
+signed off with its own configuration on its limits.
 
-| Target | Specification | 1.1 (1.0) | 1.5 revision A |
+Releases 1.0.1 and 1.1.1 are the block at the specification's targets:
+1,000 ps word clock, the outline frozen at RTL freeze, 53% utilization. The
+table gives 1.1.1, whose classifier rule is current, with 1.0.1 in
+parentheses where it differs, and in the last column the latest release
+(1.5.1 revision A, the 1.1 GHz grade in the compact outline). Every figure
+comes from run r35, a clean-checkout release run of commit 61883a3 whose
+layouts are byte for byte those of r34.
+
+| Target | Specification | 1.1.1 (1.0.1) | 1.5.1 revision A |
 |---|---|---|---|
 | throughput | 2 samples per reader per cycle, no stall | 2.0 (bench workload) | 2.0 |
 | adaptation delay | at most 8 cycles | 6 (bench against the reference model) | 6 |
-| setup at SS, 0.63 V, 100 C, 5% OCV: func, shift | 0 | +35.1 ps at 1,000 ps, +1.63 ns | +38.6 ps at 909 ps, +1.66 ns |
-| hold at SS and FF: func, shift | 0 | +31.1 / +11.4 ps, +31.1 / +2.9 ps | +31.8 / +10.3 ps, the same |
+| setup at SS, 0.63 V, 100 C, 5% OCV: func, shift | 0 | +29.7 ps (+36.4 ps) at 1,000 ps, +1.63 ns (+1.65 ns) | +33.4 ps at 909 ps, +1.63 ns |
+| hold at SS and FF: func, shift | 0 | +34.2 / +10.6 ps (+35.8 / +11.0), +34.2 / +1.4 ps (+33.7 / +1.1) | +34.0 / +12.6 ps, the same |
 | uncertainty | 30 ps setup (word), 60 ps (fabric), 8 ps hold | set so in the `func` constraints | the same |
-| word-clock insertion from the macro pin, SS / FF | 350 ps | 255.6 / 165.6 ps | 240.7 / 153.3 ps |
-| word-clock skew, SS / FF | 80 ps | 20.7 / 18.6 ps | 26.5 / 14.3 ps |
-| SLVT share | 35% of cells | 10.4% (10.3%) | 22.1% |
-| static drop per rail, VDD / VSS | 2% | 0.40% / 0.54% | 0.51% / 0.67% |
+| word-clock insertion from the macro pin, SS / FF | 350 ps | 258.8 / 167.7 ps (250.8 / 158.7) | 256.8 / 166.1 ps |
+| word-clock skew, SS / FF | 80 ps | 18.0 / 13.4 ps (28.8 / 19.8) | 29.0 / 18.8 ps |
+| SLVT share | 35% of cells | 10.9% (11.3%) | 14.7% |
+| static drop, worst rail | 2% | 0.45% (0.61%) | 0.70% |
 | static drop at the ADC supply pins | 1% | 0.29% | 0.29% |
-| ADC samples, setup / hold, SS and FF | 0 | +476.3 / +367.6 ps, +547.3 / +354.2 ps | +408.5 / +344.8, +488.0 / +319.4 ps |
-| SRAM pins, worst setup / hold, SS and FF (estimate) | 0 | +112.8 / +187.8, +259.4 / +65.7 ps (hold 184.0, 64.2) | +104.3 / +197.7, +234.7 / +69.2 ps |
+| ADC samples, setup / hold, SS and FF | 0 | +476.0 / +249.3 ps, +421.2 / +351.6 ps (+465.1 / +270.0, +412.5 / +365.6) | +429.3 / +215.0, +375.5 / +311.2 ps |
+| SRAM pins, worst setup / hold, SS and FF (estimate) | 0 | +116.8 / +206.2, +264.3 / +75.3 ps (+101.9 / +133.3, +257.4 / +38.8) | +112.1 / +160.3, +241.9 / +57.1 ps |
 | outline | 3:2, frozen | 229.824 x 153.090 um, 35,184 um2 | 201.204 x 134.190 um, 27,000 um2 |
-| utilization at global placement | 53 +/- 1% | 53.47% | 68.92% (its own 68.9 +/- 1%) |
-| cells | about 50,000 planned | 36,949 (36,886) synthesized, 40,927 (40,889) placed | 36,095 synthesized, 41,595 placed (774 spare) |
+| utilization at global placement | 53 +/- 1% | 53.50% (53.42%) | 69.25% (its own 68.9 +/- 1%) |
+| cells | about 50,000 planned | 37,034 (36,665) synthesized, 41,287 (40,869) placed | 37,176 synthesized, 42,257 placed (774 spare) |
 | scan and modes | eight balanced chains; func and shift | 8 chains of 740 or 739 flops, shift simulation passes; both modes signed off | the same |
-| power in the workload at TT, SRAMs at 1.5 mW for analysis (estimates) | none | 51.51 mW (51.50 mW) | 50.56 mW |
+| power in the workload at TT, SRAMs at 1.5 mW for analysis (estimates) | none | 51.01 mW (51.40 mW) | 50.47 mW |
 | router, DRC, LVS | 0, 0, clean | 0, 0, pass | 0, 0, pass |
-| mutants, all and control | 85%, 70% | 90%, 85% | 90%, 80% |
+| mutants, all and control, by the bench alone | 85%, 70% | 90%, 85% | 90%, 80% |
 | coverage, lines and branches | 90% | 98.8%, 96.9% | 98.8%, 96.7% |
-| equivalence | proved | final netlist = synthesis, proved (sign-off `equiv`); synthesis against RTL with 1,784 (1,783) of 19,069 points on random cycles, not a full proof (`rtl`); placed netlist = RTL of 1.0, proved (CI) | the same checks, 1,782 of 19,072 points on random cycles; placed netlist proved (CI) |
+| equivalence | proved | final netlist = synthesis, proved (sign-off `equiv`); synthesis against RTL with 1,784 (1,785) of 19,072 points on random cycles, not a full proof (`rtl`); placed netlist = RTL of 1.0.1, proved (CI) | the same checks, 1,783 of 19,075 points on random cycles; placed netlist proved (CI) |
 | flat sign-off | SIGNOFF PASS | **SIGNOFF PASS** with `--release` (both) | **SIGNOFF PASS** with `--release` |
 
 Those compare points of sign-off's `rtl` check rest on 20,000 random
@@ -53,36 +60,45 @@ cycles, as its note says, so "proved" stands only where a proof ran.
 
 ## Releases
 
-The figures of this README come from commit cb7bf32 (r33), whose layouts
-are those of 31ac653 (r31); it adds only the mask comparison (r32) and
-documents. Later commits change documents only.
+The figures of this README come from commit 61883a3 (r35). Later commits
+change documents only.
 
 | Release | What it is | Commit | Run | Result |
 |---|---|---|---|---|
-| 1.0 | the block at the targets | 80ca30a | r10 | SIGNOFF PASS (with `--release` from r17 on) |
-| 1.1 | rule-1 fix as a functional ECO on 1.0 | e1fb724 | r13 | SIGNOFF PASS (with `--release` from r17 on) |
-| 1.2 | 1.1 in a 27,000 um2 outline | 220661a | r17 | SIGNOFF PASS with `--release` |
-| 1.3 | 1.2 with register clock gates, 48.7 mW | f08a7a4 | r23 | SIGNOFF PASS with `--release` |
-| 1.4 | 1.3 at 1.1 GHz | 5c35e26 | r27 | SIGNOFF PASS with `--release` |
-| 1.5 | A: 1.4 with spare cells; B: a metal-only fix on A | 31ac653 | r31 | A: SIGNOFF PASS with `--release`; B: FAIL with `--release` on its one open item, so 1.5 is not signed off as a whole |
+| 1.0.1 | 1.0 with the fixes | 61883a3 | r35 | SIGNOFF PASS with `--release` |
+| 1.1.1 | 1.1 with the fixes | 61883a3 | r35 | SIGNOFF PASS with `--release` |
+| 1.2.1 | 1.2 with the fixes | 61883a3 | r35 | SIGNOFF PASS with `--release` |
+| 1.3.1 | 1.3 with the fixes | 61883a3 | r35 | SIGNOFF PASS with `--release` |
+| 1.4.1 | 1.4 with the fixes | 61883a3 | r35 | SIGNOFF PASS with `--release` |
+| 1.5.1 | A: 1.5 A with the fixes; B: the metal-only fix of 1.5 on A | 61883a3 | r35 | A: SIGNOFF PASS with `--release`; B: FAIL with `--release` on its one open item, so 1.5.1 is not signed off as a whole |
 
-Each later release run signed off the earlier releases again, and r33 did
-so for 1.0 to 1.4 and revision A of 1.5 once more. Take 1.1 for a 1.0 GHz drive, 1.3 for the compact,
-low-power block, 1.4 for 1.1 GHz, and revision A of 1.5 where later fixes
-in metal are wanted.
+Take 1.1.1 for a 1.0 GHz drive, 1.3.1 for the compact, low-power block,
+1.4.1 for 1.1 GHz, and revision A of 1.5.1 where later fixes in metal are
+wanted. Releases 1.0 to 1.5 keep the faults that these fix; they were
+signed off at their own commits (release notes), and commit ca69baf builds
+and signs off all seven with `make signoff`, run r33 at cb7bf32. The
+functional ECO stage that built 1.1 on 1.0's database (`flow/functional_eco.tcl`,
+`flow/eco_cone.py`, `eco/eco1/settings.mk`) is not used by 1.0.1 to 1.5.1,
+which lay 1.1.1 out anew; it stays in the tree, outside `make signoff` and
+CI, and runs as `make eco1` at ca69baf.
 
 ## Open items
 
-- `turda_dsc_eco2:frozen:layer/M1` in `signoff/pending` (reason 'tool:'):
-  sign-off counts each VIA12 that revision B adds on a pin as an M1 change
-  (50); the mask comparison finds M1 and every base layer unchanged (r32,
-  r33).
-  Design review X1; release notes, Release 1.5.
+- `turda_dsc_eco2_eco3:frozen:layer/M1` in `signoff/pending` (reason
+  'tool:'): sign-off counts each VIA12 that revision B adds on a pin as an
+  M1 change (46); the mask comparison finds M1 and every base layer
+  unchanged (r34, r35). Design review X1; release notes, Release 1.5.
+- Shift-mode hold at FF is +1.4 ps in 1.1.1 and +1.1 ps in 1.0.1, the
+  thinnest figures.
+- The power-up STATUS read runs on RTL only, since a simulation from random
+  flop values leaves the word reset synchronizer as it started; a Verilator
+  run of 1.1's bench from one random start (seed 3) failed on the event port
+  at 52 ns and was not followed up (release notes, Releases 1.0.1 to 1.5.1).
 - Revision B's ECO stage: the router's check in its scratch session counts
   stand-ins, and held-layer dead ends remain (release notes, Release 1.5).
-- Forwarded clocks lag the mean by up to 47.2 ps, 18 ps derived (release
-  notes, Release 1.4).
-- SRAM bus reach up to 111.6 um, about 90 um planned (release notes).
+- Forwarded clocks lagged the mean by up to 47.2 ps in 1.4, 18 ps derived;
+  not measured again on 1.0.1 to 1.5.1 (release notes, Release 1.4).
+- SRAM bus reach up to 121.6 um (1.0.1), about 90 um planned.
 - Mutant survivors, none in a fix (specification, Mutants).
 - No word period is compared for a clock that starts in the block (design
   review G1).
@@ -92,20 +108,20 @@ in metal are wanted.
 ## Building and testing
 
 CI runs `make ci` on a clean clone: the views QA and the reference model's
-test, sign-off's lock, design and bench checks on 1.0, 1.1 and revision B
-and with coverage and mutants on revision A, the unit proofs of 1.3 against
-1.1, the byte comparison of the 1.4 RTL with 1.3's, and synthesis,
-floorplan, power grid and placement of 1.0 and revision A, each with the
-floorplan check, the equivalence proof and sign-off's early checks. It took
-497 s at c1e890d.
+test, sign-off's lock, design and bench checks on 1.0.1, 1.1.1 and revision
+B of 1.5.1 and with coverage and mutants on revision A, the unit proofs of
+1.3.1 against 1.1.1, the byte comparison of the 1.4.1 RTL with 1.3.1's, and
+synthesis, floorplan, power grid and placement of 1.0.1 and revision A,
+each with the floorplan check, the equivalence proof and sign-off's early
+checks. It took 642 s on a clean clone of 686ecbb, beside one sign-off run.
 
 | Command | Does |
 |---|---|
-| `make final` | release 1.0 to GDS in `build/` (`make eco1` for 1.1) |
-| `make VARIANT=spare final` | revision A of 1.5 (`compact`, `low_power`, `fast` for 1.2 to 1.4) |
-| `make VARIANT=spare ECO=eco2 final` | revision B, the metal-only ECO on A's database |
-| `make VARIANT=spare ECO=eco2 mask_compare` | layer XOR of B's GDS against A's |
-| `make signoff SIGNOFF_FLAGS=--release` | every release from a clean checkout, sign-off and own scripts (85 min) |
+| `make VARIANT=eco1_eco3 final` | release 1.1.1 to GDS in `build/eco1_eco3/` (`eco3` for 1.0.1) |
+| `make VARIANT=spare_eco3 final` | revision A of 1.5.1 (`compact_eco3`, `low_power_eco3`, `fast_eco3` for 1.2.1 to 1.4.1) |
+| `make VARIANT=spare_eco3 ECO=eco2 final` | revision B, the metal-only ECO on A's database |
+| `make VARIANT=spare_eco3 ECO=eco2 mask_compare` | layer XOR of B's GDS against A's |
+| `make signoff SIGNOFF_FLAGS=--release` | releases 1.0.1 to 1.5.1 from a clean checkout, sign-off and own scripts (101 min) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of every release |
 
 The integration notes describe the views, and the release notes, section
@@ -124,6 +140,6 @@ step each runs (tools/README.rst).
 | `tb/`, `tests/` | reference model and testbench; other tests |
 | `constraints/`, `flow/`, `scripts/` | SDC per mode; layout stages; floorplan, target and mask checks |
 | `signoff/` | sign-off configurations, locked limits, pending list |
-| `eco/`, `low_power/`, `fast/`, `spare/` | patches of the ECOs and derivatives |
+| `eco/`, `low_power/`, `fast/`, `spare/` | patches of the ECOs, the fixes (`eco/eco3`, `eco/eco3_low_power`) and the derivatives |
 | `doc/`, `runs/` | specification, interface, microarchitecture, design review, integration and release notes; run table and records |
 | `tools/` | all that names the team's tools |
