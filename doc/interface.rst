@@ -527,14 +527,14 @@ CTRL.RUN is 1.
      - CTRL
      - RW
      - 0
-     - 0 RUN, 1 ADAPT, 8 CLEAR (reads 1 while a clear is pending or running)
+     - 0 RUN, 1 ADAPT, 8 CLEAR (see Clear)
    * - 0x08
      - STATUS
      - RO, bit 3 W1C
      - see text
      - 0 WRESET (word domain in reset), 1 RUNNING (word side running, 0 while
        the word domain is in reset),
-       2 CLEARING (a clear is pending or running, as CTRL.CLEAR),
+       2 CLEARING (as CTRL.CLEAR),
        3 WRESET_SEEN (a word reset happened since last cleared)
    * - 0x0C
      - ADC_CTRL
@@ -621,7 +621,8 @@ Control and word-clock state
 
 Run. Writing CTRL.RUN = 1 starts a run. The word side copies every setting and
 CTRL.ADAPT when it sees RUN rise, then sets STATUS.RUNNING. RUNNING reads 1
-within 20 word-clock cycles and four ``hclk`` cycles after the write ends.
+within 20 word-clock cycles and four ``hclk`` cycles after the write ends,
+once no clear runs.
 Writing RUN = 0 stops the run: the open wedge ends and is written back, then
 RUNNING clears, within 41 word-clock cycles and four ``hclk`` cycles after the
 write ends. Measuring starts at the first wedge start after RUNNING is set.
@@ -629,13 +630,14 @@ write ends. Measuring starts at the first wedge start after RUNNING is set.
 CTRL writes. While RUN is 1, a CTRL write that sets CLEAR or changes ADAPT ends
 with ERROR and changes nothing. A write that sets RUN or CLEAR ends with ERROR
 while STATUS.WRESET is 1, while STATUS.RUNNING is 1 with RUN at 0 (the run is
-still ending), or when it sets both. RUN = 1 while a clear is pending or
-running ends with ERROR. CLEAR = 1 then is accepted, writes ADAPT and leaves
+still ending), or when it sets both. RUN = 1 while CTRL.CLEAR reads 1 ends
+with ERROR. CLEAR = 1 then is accepted, writes ADAPT and leaves
 the clear as it is.
 
 Clear. CTRL.CLEAR = 1, accepted only while stopped, writes every statistics
 record to zero and every defect-map code to 11, in 256 word-clock cycles. CLEAR
-reads 1 until the clear has finished.
+reads 1 until the clear has finished, except for a clear that a word reset
+drops (section Resets).
 
 Word-clock state. Coefficients, EVT_DROP and the SRAM windows live in the word
 domain. Every access to them is one request to the word side, with
@@ -651,8 +653,8 @@ the group and wedge. A read of words 1 to 7 is answered from the holding
 register if the tag matches, and otherwise refills it first. The tag is made
 invalid when a refill starts and at every word reset, and set only when a
 refill completes. A clear also makes the tag invalid, and a record read
-waits while CTRL.CLEAR reads 1. EVT_DROP and coefficient reads use a separate
-32-bit register and leave the holding register and its tag alone.
+waits while a clear is pending or running. EVT_DROP and coefficient reads use
+a separate 32-bit register and leave the holding register and its tag alone.
 
 Ordering where requests meet
 ----------------------------
@@ -675,7 +677,8 @@ Ordering where requests meet
    * - coefficient write
      - only while stopped; it ends with ERROR otherwise
    * - clear and run
-     - exclusive: each ends with ERROR while the other is pending or active
+     - exclusive: each ends with ERROR while the other is pending or active;
+       a run waits for a clear that a word reset dropped (section Resets)
    * - AHB read of a record while a clear runs
      - waits until the clear has finished, then reads the cleared record
    * - event and event (same cycle)
@@ -739,8 +742,8 @@ has seen it (within four ``hclk`` cycles, so mostly just after a short reset)
 ends with OKAY, is then cleared by that reset and dropped, and
 STATUS.WRESET_SEEN is set. STATUS.RUNNING can read 1 for a few cycles while
 such a run is dropped. A clear that the word side took before the request was
-dropped runs to the end with CTRL.CLEAR at 0, and a record read or a run waits
-for it.
+dropped runs to the end with CTRL.CLEAR and STATUS.CLEARING at 0. A record
+read or a run waits for it, and a CLEAR written meanwhile ends with it.
 
 After RUN is written to 0, STATUS.RUNNING stays 1 for at least eight word
 cycles and until the open wedge, and any wedge that ended just before the
